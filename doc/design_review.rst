@@ -1,0 +1,59 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: pin and area counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards. Each row gives the failing case that was shown, its severity, the fix now in :doc:`spec`, and the bench run or flow step that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - With ``chd_ready`` registered before use, a beat on the pins at edge e with ready high is still on the pins at e + 1 and is taken twice, and moving on early loses it when ready was low. The only safe pattern is one beat in two cycles, which is exactly the demand at LANES = 4 and too little at 5.
+     - serious
+     - ``chd_ready`` from the pin is the load enable of the south output registers (520 ps budget), and the arbiter picks the next beat a cycle ahead.
+     - ``test=backpressure`` (random ``chd_ready``, each beat once and in range order), ``test=workload`` (throughput with ``chd_ready`` high)
+   * - R2
+     - R0 = P0 = 1024, d_A = -200, d_B = +200, cosine 0.8: the parent indices at k = 0 are -152 and 166, a constant gap of 318. At k = 90 the lane needs B beat 32, which waits behind A beat 32, which waits until k = 161, and the engine hangs. Cosines of +1 and -1 in one group do the same between lanes.
+     - serious
+     - Each descriptor gives the window starts S_A and S_B, with the first needed sample within 16 samples of the start. The stage check requires R0 > abs(d) and d^2 <= 400 (R0 - abs(d)), which bounds the drift to 200 samples. A first need outside the allowance flags WINDOW_ERROR, and a deadlocked stage is aborted with STALL_ERROR.
+     - ``test=drift`` (largest legal d at a small R0, cosines of +1, 0 and -1 in one group), ``test=errors`` (refused stage, bad window start, stall abort)
+   * - R3
+     - 39 um lane columns leave 22.3 x 33.6 = 749 um^2 between side-by-side macros, against about 1,270 flip-flops (463 um^2 as scan flops) and 470 um^2 of logic for the staging register, range generator, square root, ring read and interpolator: over 100% before buffers at 54% starting utilization.
+     - serious
+     - The macros of a lane stand in a stack on the column's west side, E mirrored above O turned, both with pins facing east. The slice region east of the stack is about 31 x 67 um, with bit position down the rows and stage across.
+     - slice placement report on the placed and routed database, with each lane's slice region utilization
+   * - R4
+     - base 0, count 256, n_oldest 1: the rule count < base + n_oldest + 256 admits the beat, and samples 256 to 263 overwrite slots 0 to 7 while samples 5 to 7 are still needed. The rings run full in normal operation.
+     - serious
+     - A beat is accepted only when count + 8 <= base + n_oldest + 256.
+     - ``test=workload`` and ``test=partial`` (parent port always valid, rings full, bit-exact), the lane's assertion that no read meets a write
+   * - R5
+     - LANES = 4, six descriptors, N = 512, P = 1024, n = k: lanes 2 and 3 have no beam in the last group, so their A beat 95 of group 0 is never accepted and every later beat waits behind it. With a full last group the stage ends with 264 beats unaccepted, which the next stage would take as its own.
+     - serious
+     - When a beam's last child sample passes the read stage, the lane's windows move to base + P, so the rest of each parent window is accepted and dropped.
+     - ``test=partial`` (last groups of one and LANES - 1 lanes, P well above the span read, every offered beat accepted and the stage ends)
+   * - R6
+     - With a reset tree in the register domain, fab_rst_n sampled high at e0 and the first address phase in the next cycle: one more reset stage still holds the slave at e1, and a write of CTRL.ENABLE completes OKAY with no effect.
+     - serious
+     - The register domain uses the pin-registered reset directly. The core domain keeps its tree, and ``par_ready`` and ``dsc_ready`` stay low until its last stage has released.
+     - ``test=core_reset`` and ``test=fab_reset`` (each reset alone in mid-traffic, then a transfer on every port in the first cycle after it ends)
+   * - R7
+     - A present check at the read stage is registered after the macro has already taken the address, so a beat counted a cycle later leaves a stale word that the interpolator takes on release.
+     - minor
+     - The check is made in the last square-root stage against a registered threshold, so the hold stops the edge at which the macro reads.
+     - ``test=starved`` (lanes wait on each sample, bit-exact), the lane's assertion
+   * - R8
+     - ``cells = 104000`` in the sign-off limits lets a netlist of up to 156,000 cells pass the size check.
+     - not adopted
+     - The value is a ceiling, twice the planned 52,000, because synthesis settings alone move the count by half. The planned size is held by choosing LANES nearest 52,000 at the first synthesis, and the README reports the count against 52,000.
+     - cell count of each synthesis in runs/
+   * - R9
+     - LANES = 3, 64 beams: the last group is beam 63 alone on lane 0, with its A and B beats two cycles apart. Beat A43 is admitted at its limit and counted only after its second write at e + 3, so the check for A44 at e + 2 still sees the old count, admits it, and A44 overwrites samples 96 to 103 while the lane reads 101 to 103.
+     - serious
+     - The loader keeps an accepted count, advanced at pin capture, for admission, and the written count, advanced after the second write, for presence.
+     - ``test=partial`` (partial last groups of one and two lanes with full rings, bit-exact), the lane's assertion

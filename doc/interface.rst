@@ -1,0 +1,326 @@
+Interface of the merge engine
+=============================
+
+``ffbp_engine`` is seen from outside through four transfer ports, two clocks with their resets, and the scan ports. Everything on this page is observable at the pins and is what the testbench checks. The arithmetic behind the child samples is defined in :doc:`spec`.
+
+A transfer on a valid/ready port takes place at a rising edge of ``core_clk`` at which both valid and ready are high. Once valid is high, the sender holds valid and data until the transfer. A receiver may raise or lower ready at any time. Every output of the engine comes from a register.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - engine clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - synchronous reset of the core domain, active low
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - register bus clock, 400 MHz, asynchronous to ``core_clk``
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - fab_clk
+     - synchronous reset of the register domain, active low
+   * - ``par_valid``, ``par_data``
+     - in
+     - 1, 256
+     - core_clk
+     - parent sample beats
+   * - ``par_ready``
+     - out
+     - 1
+     - core_clk
+     -
+   * - ``chd_valid``, ``chd_data``, ``chd_beam``, ``chd_last``
+     - out
+     - 1, 128, 16, 1
+     - core_clk
+     - child sample beats
+   * - ``chd_ready``
+     - in
+     - 1
+     - core_clk
+     -
+   * - ``dsc_valid``, ``dsc_data``
+     - in
+     - 1, 64
+     - core_clk
+     - beam descriptors
+   * - ``dsc_ready``
+     - out
+     - 1
+     - core_clk
+     -
+   * - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``, ``ahb_hready``
+     - in
+     - 1, 12, 2, 1, 3, 3, 4, 32, 1
+     - fab_clk
+     - AHB-Lite slave, address and write data
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 1, 32
+     - fab_clk
+     - AHB-Lite slave, response
+   * - ``scan_en``, ``scan_in``
+     - in
+     - 1, 8
+     - both
+     - scan shift enable and chain inputs; ``scan_en`` must be low in functional operation
+   * - ``scan_out``
+     - out
+     - 8
+     - both
+     - chain outputs; low in the RTL, driven by the chains after scan insertion
+
+Complex samples
+---------------
+
+A complex sample is 32 bits: I in bits 15:0 and Q in bits 31:16, each two's complement.
+
+Operation
+---------
+
+Software writes the stage registers and then writes 1 to ``CTRL.ENABLE``. At the rising edge of ENABLE, as seen in the core domain, the engine copies the stage registers and checks them. A legal stage sets ``STATUS.BUSY`` and opens the descriptor port. A stage that fails the check sets ``STATUS.CONFIG_ERROR``, leaves BUSY low and accepts nothing. A new stage always needs a new rising edge of ENABLE, so software clears ENABLE between stages.
+
+Each descriptor describes one child beam. Descriptor i of a stage goes to lane i mod LANES, where LANES is the lane count of the build (``INFO.LANES``). A group is LANES consecutive descriptors. The descriptor that carries the end-of-stage flag is the last of the stage and closes the last group, which can be partial. ``dsc_ready`` stays low after it until the next stage.
+
+For each beam the engine reads a window of P consecutive samples of each of its two parents, A and B, from the parent port, and writes N child samples to the child port. When the last child beat of the last beam has been transferred, the engine clears BUSY and sets ``STATUS.DONE``.
+
+Descriptor port
+---------------
+
+.. list-table:: Descriptor ``dsc_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 17:0
+     - beam cosine
+     - signed 2.16
+   * - 33:18
+     - beam number, returned on ``chd_beam``
+     - unsigned 16
+   * - 47:34
+     - S_A, first sample index of parent A's window
+     - unsigned 14
+   * - 61:48
+     - S_B, first sample index of parent B's window
+     - unsigned 14
+   * - 62
+     - end of stage
+     - 1 on the last descriptor
+   * - 63
+     - reserved
+     - write 0
+
+``dsc_ready`` is high only while a stage is running, its end-of-stage descriptor has not been taken, and the lane of the next descriptor has room for it. A lane holds the descriptor of its running beam and one more.
+
+The window starts must be chosen so that, at child sample 0, each parent's sample index n (see :doc:`spec`) lies in 0 to 15. A beam that breaks this rule sets ``STATUS.WINDOW_ERROR`` and is still processed.
+
+Parent port
+-----------
+
+A parent beat carries eight consecutive samples of one parent window: sample j of the beat in bits 32j+31:32j. Beat b of a window holds window samples 8b to 8b+7, so a window is P/8 beats. Beats carry no tag. They must arrive in this order:
+
+1. Groups in descriptor order.
+2. Within a group, beat indices b = 0 to P/8 - 1 in turn.
+3. For each b, beat b of parent A of every active lane of the group in lane order, then beat b of parent B of every active lane in lane order.
+
+As an example with LANES = 4, P = 16 and six descriptors, the stream is: A0.0 A1.0 A2.0 A3.0 B0.0 B1.0 B2.0 B3.0 A0.1 A1.1 A2.1 A3.1 B0.1 B1.1 B2.1 B3.1 A4.0 A5.0 B4.0 B5.0 A4.1 A5.1 B4.1 B5.1, where A2.1 is beat 1 of parent A of descriptor 2.
+
+The engine accepts every beat of the stage, including the ends of windows that no child sample reads. ``par_ready`` is high only while a stage is running, the group's descriptors are known, and the ring buffer of the next beat's lane and parent has room for the whole beat. It is never high after the stage's last beat.
+
+Child port
+----------
+
+A child beat carries four consecutive child samples of one beam: sample k+i in bits 32i+31:32i of ``chd_data``, with k a multiple of 4. ``chd_beam`` gives the beam number of the descriptor, and ``chd_last`` is high on the beat with samples N-4 to N-1.
+
+Beats of one beam leave in range order. Beats of different beams interleave in any order. Every beat is delivered exactly once. The port can move one beat in every cycle in which ``chd_ready`` is high.
+
+Throughput
+----------
+
+Each lane delivers one child sample every two cycles while its parent data is present and the child port takes its beats, so four lanes deliver two samples a cycle. Beams of one lane follow each other without a gap when the next descriptor has arrived.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - condition
+     - flag
+     - effect
+   * - stage check fails at the rising edge of ENABLE (see :doc:`spec`)
+     - CONFIG_ERROR
+     - stage not started, no port opens
+   * - a parent index at child sample 0 outside 0 to 15
+     - WINDOW_ERROR
+     - none, the beam is processed
+   * - a radicand below zero
+     - NEGATIVE_RADICAND
+     - that parent range is zero
+   * - every lane with a beam holds on a missing parent sample, while the parent port offers a beat that it refuses, for 16 consecutive cycles with no ring write in flight
+     - STALL_ERROR
+     - stage aborted
+
+Abort
+-----
+
+An abort ends the stage at once. Lanes, ring buffers and output buffers are emptied, ``par_ready``, ``dsc_ready`` and ``chd_valid`` go low, BUSY clears and DONE is not set. Beats offered after an abort are not taken, and a beat of the aborted stage that was on the child port is withdrawn. Software clearing ENABLE while BUSY aborts the stage. ``par_ready``, ``dsc_ready`` and ``chd_valid`` are low no later than 6 ``core_clk`` cycles after the ``fab_clk`` edge that ends the data phase of the write.
+
+Registers
+---------
+
+The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr``. Every register is 32 bits wide, and unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - bits
+     - access
+     - reset
+     - function
+   * - 0x000
+     - CTRL
+     - 0 ENABLE
+     - RW
+     - 0
+     - a rising edge starts a stage, a falling edge while BUSY aborts it
+   * - 0x004
+     - STATUS
+     - 0 BUSY, 1 DONE, 2 CONFIG_ERROR, 3 WINDOW_ERROR, 4 STALL_ERROR, 5 NEGATIVE_RADICAND, 8 WRITE_IGNORED
+     - RO, bit 8 W1C
+     - 0
+     - bits 0 to 5 come from the core domain and are cleared at the start of each stage
+   * - 0x008
+     - R0
+     - 21:0
+     - RW
+     - 0
+     - child range of sample 0, unsigned 14.8
+   * - 0x00C
+     - N
+     - 13:0
+     - RW
+     - 0
+     - child samples in a beam
+   * - 0x010
+     - P
+     - 13:0
+     - RW
+     - 0
+     - parent samples in a window
+   * - 0x014
+     - D_A
+     - 22:0
+     - RW
+     - 0
+     - offset of parent A, two's complement 14.8
+   * - 0x018
+     - D_B
+     - 22:0
+     - RW
+     - 0
+     - offset of parent B, two's complement 14.8
+   * - 0x01C
+     - SCALE
+     - 23:0
+     - RW
+     - 0
+     - phase scale, unsigned 8.16 turns per sample of range difference
+   * - 0x020
+     - BEAMS_DONE
+     - 15:0
+     - RO
+     - 0
+     - beams whose last child beat has left in this stage
+   * - 0x024
+     - INFO
+     - 3:0 LANES
+     - RO
+     - LANES
+     - lane count of the build
+
+R0 to SCALE are the stage registers. A write to one of them while ENABLE is 1 is ignored, completes OKAY and sets WRITE_IGNORED. Writing 1 to STATUS bit 8 clears WRITE_IGNORED, and other STATUS bits ignore writes. Writes to BEAMS_DONE and INFO are ignored and complete OKAY. Core-domain STATUS bits and BEAMS_DONE reach the register domain through synchronizers, so a read sees them up to 4 ``fab_clk`` cycles after they change.
+
+Bus transfers
+-------------
+
+An address phase is taken at a ``fab_clk`` edge with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high. IDLE and BUSY transfers complete OKAY with no effect. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so a burst is a sequence of single transfers. Accesses with OKAY response have no wait state: read data is on ``ahb_hrdata`` in the data phase, and write data is taken at the end of the data phase. A read in the data phase right after a write to the same register returns the new value.
+
+These accesses get an ERROR response and have no effect:
+
+- ``ahb_hsize`` other than word (``3'b010``);
+- ``ahb_haddr[1:0]`` not zero;
+- an offset not in the register table.
+
+The ERROR response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high.
+
+Resets
+------
+
+Both resets are synchronous, active low, and registered at their pins. A reset is applied by holding its pin low for at least 4 cycles of its clock. Only one transfer, the one at an edge where the reset pin is first sampled low, can still complete at a port. It is discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core domain
+     - register domain
+   * - ``core_rst_n`` low
+     - ``par_ready``, ``dsc_ready`` and ``chd_valid`` are low from the first edge at which the pin is sampled low. The stage ends, and lanes, rings and buffers are emptied. BUSY, DONE and the error flags clear.
+     - Registers keep their values. Bus accesses complete normally, and STATUS reads show idle.
+   * - ``core_rst_n`` released
+     - The ports stay closed until the next rising edge of ENABLE, which must come after the release. ENABLE held at 1 through the reset does not restart the engine.
+     -
+   * - ``fab_rst_n`` low
+     - The falling ENABLE aborts a running stage, as in Abort.
+     - Every register returns to its reset value. Address phases while the reset register is asserted are ignored and answered OKAY, with ``ahb_hrdata`` 0.
+   * - ``fab_rst_n`` released
+     -
+     - An address phase at the first ``fab_clk`` edge after the one that samples the pin high is taken.
+
+When ENABLE rises while the core domain is in reset, the engine does not start.
+
+Outcomes where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - child beats of several lanes ready in one cycle
+     - round-robin among the lanes, so the order between beams is free
+   * - the last child beat of a stage and a falling ENABLE in the same cycle
+     - either DONE is set or the stage is aborted, the order is free
+   * - a loader write and a lane read on one ring address in one cycle
+     - cannot occur, the admission and present rules keep them apart
+   * - a stage register write while ENABLE is 1
+     - ignored, WRITE_IGNORED set
+   * - a read right after a write of the same register
+     - returns the written value
+
+Scan
+----
+
+In functional operation ``scan_en`` is low. With ``scan_en`` high both clocks run at 10 ns, and chain i shifts from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the ``fab_clk`` registers and chains 1 to 7 the ``core_clk`` registers. Each flip-flop of the kit's scan cell drives the chain from its inverted output, so a chain may invert its data, and the chain lengths and polarities are given by the scan report of the build.

@@ -1,0 +1,218 @@
+Merge engine specification
+==========================
+
+``ffbp_engine`` performs one merge stage of fast factorized backprojection for a SAR image processor. A child beam is formed from two parent beams (A and B) whose phase centres lie at offsets d_A and d_B along the track from the child's. For every range sample k of the child, each lane computes the range into each parent by the law of cosines, interpolates the parent beam at that range, rotates the result by the phase of the range difference and averages the two contributions (Hast and Johansson, *Fast Factorized Back-Projection in an FPGA*, sections 2.6 and 3.1). Range is computed for every sample, so there are no index tables.
+
+The engine is a flat hard macro on ASAP7. The core runs on ``core_clk`` at 1.0 GHz, and the AHB-Lite register slave on ``fab_clk`` at 400 MHz. The chip carries two engines, each merging half of the swath. The pins, registers and transfer rules are given in :doc:`interface`.
+
+Function
+--------
+
+For a child sample k of a beam with cosine c, and a parent with offset d and window start S:
+
+.. math::
+
+   r = R_0 + k, \qquad
+   r_p = \sqrt{r^2 + 2\,r\,(d\,c) + d^2}, \qquad
+   n = \lfloor r_p \rfloor - S, \qquad
+   f = r_p - \lfloor r_p \rfloor
+
+The parent contribution is the window sample interpolated at n + f and rotated by the phase (r_p - r) times the phase scale, counter-clockwise. A sample whose n or n + 1 lies outside 0 to P - 1 contributes zero. The child sample is the mean of the two contributions.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - raw bits
+   * - complex sample
+     - I and Q, two's complement 16-bit integers
+     - 32
+   * - ranges R0, r, r_p
+     - unsigned 14.8, in samples
+     - 22
+   * - offsets d_A, d_B
+     - two's complement, 14.8 magnitude
+     - 23
+   * - beam cosine
+     - two's complement 2.16
+     - 18
+   * - d c
+     - two's complement 14.8
+     - 23
+   * - d squared, radicand
+     - unsigned 28.16
+     - 44
+   * - phase
+     - unsigned, 2^-16 turn
+     - 16
+   * - phase scale
+     - unsigned 8.16, turns per sample of range difference
+     - 24
+   * - window start S_A, S_B, index n
+     - whole samples
+     - 14
+
+Arithmetic
+----------
+
+The reference model (``model/ffbp_model.py``) defines every operation on raw integers, and the RTL matches it bit for bit. Every narrowing rounds to nearest with ties to even, and saturates. The phase is taken modulo one turn, so it wraps. The steps are:
+
+1. d c is the full product of the offset and the cosine, rounded by 16 bits to 14.8 and saturated to 23 bits. d squared is exact. Both are computed once for each descriptor (d c) or stage (d squared) in the descriptor sequencer.
+2. The radicand r^2 + 2 r (d c) + d^2 is summed exactly in 2^-16 units. A negative sum gives zero and sets NEGATIVE_RADICAND. A sum of 2^44 or more saturates.
+3. The square root computes q = floor(sqrt(4 x)), one bit more than the result, and returns (q + 1) / 2 rounded down, saturated to 22 bits. This is the root rounded to nearest, because an exact tie cannot occur: (m + 1/2)^2 is never a whole number of 2^-16 units.
+4. The interpolator forms 256 s[n] + f (s[n+1] - s[n]) for I and Q and rounds it by 8 bits.
+5. The phase is (r_p - r) times the scale, rounded by 8 bits, modulo 2^16.
+6. The rotator folds the phase to the nearest quarter turn, q = (phase + 2000h) / 4000h modulo 4, and rotates the sample by q quarter turns exactly. The residual angle, within one eighth of a turn, is removed by 16 micro-rotations on values with 4 guard bits and an angle in 2^-20 turn. Micro-rotation i shifts by i bits and uses the constant atan(2^-i) in 2^-20 turn, rounded. The result is multiplied by 39797 (2^16 divided by the gain of 16 micro-rotations, rounded), rounded by 20 bits and saturated.
+7. The pair accumulator adds the two rotated contributions and rounds the sum by one bit.
+
+Stage check
+-----------
+
+At the rising edge of ENABLE the engine refuses the stage and sets CONFIG_ERROR unless, for each of d_A and d_B, R0 > |d| and d^2 <= 400 (R0 - |d|) (in samples), N and P are nonzero multiples of 8, and R0 + N is below 2^14 samples.
+
+Within a beam the parent index falls behind the child index by at most d^2 / (2 (R0 - |d|)) samples, because r_p - r grows from at least R0 - |d| - R0 towards |d| c as r grows. The check bounds this drift to 200 samples. With the start allowance of 16 samples and one beat of 8, a lane needs at most 224 samples of each parent in its ring at once, which fits the 256-sample window. The range law also makes r_p non-decreasing in k when R0 >= |d|, so a lane never reads behind its oldest sample.
+
+Lanes
+-----
+
+Descriptor i goes to lane i mod LANES. A lane holds its running beam and one more, so beams follow each other with no gap. Each lane produces one child sample every two cycles. In even cycles it processes the parent A contribution of sample k, and in odd cycles the parent B contribution, on one shared pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage group
+     - work
+     - cycles
+   * - range generator
+     - r = R0 + k, then r^2, 2 r (d c) and d^2 summed into the radicand
+     - 4
+   * - square root
+     - two result bits a stage, then rounding
+     - 12
+   * - ring read
+     - index n and bank addresses, then macro access and bank select
+     - 2
+   * - interpolator
+     - s[n] + f (s[n+1] - s[n]) for I and Q
+     - 3
+   * - phase multiply
+     - (r_p - r) times the scale, beside the ring read and interpolator
+     - 3
+   * - rotator
+     - quadrant fold, 16 micro-rotations two a stage, gain compensation
+     - 10
+   * - pair accumulator
+     - (A + B) / 2
+     - 2
+
+From issue to pair sum a sample takes about 36 cycles. The widest carry chains are the radicand sum and the square root's remainder (about 30 bits), and no stage holds more than one of them.
+
+A lane holds all its pipeline registers for a cycle when the sample entering its read stage is not yet present in the ring, or when its output buffer has no room for the samples in flight. Both conditions are evaluated one stage early and registered. The hold drives the enables of the lane's clock gates. Ring writes go on while a lane holds.
+
+Ring buffer
+-----------
+
+Each lane has two ``fakeregfile_128x64`` macros (128 words of 64 bits, one read and one write port) behind the wrapper ``ring_ram``. A word holds two samples, sample 2w in bits 31:0 and sample 2w + 1 in bits 63:32. Bank E holds the even words and bank O the odd words. Each parent side has a window of 256 samples (128 words), and the macro address is {side, word[6:1]}, where word is the sample count divided by two, modulo 128. Samples n and n + 1 lie in one word or in two neighbouring words of different banks, so one read of each bank gives both, and a 4:1 choice of 32-bit halves follows the read.
+
+The loader keeps two counts for each lane and side. The accepted count advances when a beat is captured at the pin, and the written count advances after the beat's second write. The lane keeps the beam base (the count at which its current parent window starts) and n_oldest (the index at its read stage, held at 0 until the beam's first read). The rules are:
+
+- present: sample n is present when base + n + 1 < written. The check is made in the last square-root stage against a registered threshold, so that the registered hold stops the edge at which the macro would read.
+- admission: a beat for a lane and side is accepted only when accepted + 8 <= base + n_oldest + 256. No sample of the beat can then land on a slot that is still needed, even when beats for one lane and side follow each other closely.
+- tail release: when a beam's last child sample passes the read stage, the lane's windows of both sides move to base + P. The unread end of every parent window is then accepted and dropped whether or not another beam follows.
+
+A read and a write of one macro address in the same cycle give undefined read data. The admission and present rules keep them apart, and an assertion in the lane checks it. The macro's read data holds while its read enable is low.
+
+A lane whose first needed index at k = 0 lies outside 0 to 15 sets WINDOW_ERROR and continues. When every lane with a beam holds on a missing sample while the parent port refuses an offered beat for 16 consecutive cycles, with no ring write in flight, nothing can move again. The loader then aborts the stage and sets STALL_ERROR.
+
+Flow control
+------------
+
+Parent write path. The parent pins are registered in a bank along the north edge (edge t). The beat then moves to the staging register of its lane (t + 1), and its four words are written two at a time, one in each bank (t + 2 and t + 3). The beat counts as present after the second write, within the four cycles that the specification allows from acceptance at the pin. ``par_ready`` is a register, set for a cycle only when the next beat in the order has ring space and its lane's staging register will be free. Two consecutive beats for one lane therefore take two cycles each.
+
+Child output. ``chd_valid``, ``chd_data``, ``chd_beam`` and ``chd_last`` come from registers at the south edge. ``chd_ready`` from the pin is the load enable of those registers, and the arbiter chooses the next beat a cycle ahead, so the port moves a beat in every cycle that ``chd_ready`` is high, and never repeats or drops one. Each lane assembles four samples into a beat and has a two-beat buffer. The arbiter serves the lanes round-robin.
+
+Throughput. LANES lanes deliver LANES / 2 child samples a cycle, which is LANES / 8 beats a cycle on a port that carries one. The parent demand is at most two samples a lane every two cycles, LANES / 8 beats a cycle on a port that carries one.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` drives everything but the AHB-Lite slave and its registers, which run on ``fab_clk``. The clocks are asynchronous.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - scheme
+   * - CTRL.ENABLE
+     - fab to core
+     - two-flop synchronizer
+   * - stage registers R0 to SCALE
+     - fab to core
+     - held data, copied at the synchronized rising edge of ENABLE; writes are refused while ENABLE is 1
+   * - STATUS bits 0 to 5
+     - core to fab
+     - two-flop synchronizer on each level
+   * - BEAMS_DONE
+     - core to fab
+     - Gray-coded count, two-flop synchronizer on each bit
+
+Both resets are synchronous, active low and registered at the pin. The register domain uses the pin register directly, so an AHB transfer in the first cycle after reset is taken. The core domain distributes its reset through a short pipelined tree, and ``par_ready`` and ``dsc_ready`` stay low until the last stage of the tree has released. Only control registers are reset. A core reset ends the stage, and the engine starts again only at the next rising edge of ENABLE. A register reset returns the registers to their defaults, and the falling ENABLE aborts the stage.
+
+Clock gates are the kit's integrated clock gates behind the wrapper ``clock_gate``, with the test enable on ``scan_en``. Each lane unit has its own gate, enabled by the lane's registered hold.
+
+Scan is full. Flip-flops are replaced by the kit's scan flip-flops after the floorplan and stitched by location after global placement into eight chains. Chain 0 holds the ``fab_clk`` registers and chains 1 to 7 the ``core_clk`` registers, so no chain mixes clocks, and no chain ends on the first stage of a synchronizer. In ``shift`` mode both clocks run at 10 ns with ``scan_en`` high.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.6 times as wide as high, set at RTL freeze from 54% starting utilization (cells and macros over the core), and it does not grow. For an estimate of 8,500 um^2 of cells and 8 x 8.36 x 33.6 = 2,247 um^2 of macros, the core is (8,500 + 2,247) / 0.54 = 19,900 um^2, about 178 x 111 um. The outline of the frozen RTL is given in the README with the run that measured it.
+
+- A band about 6 um deep along the north edge holds the parent pin registers (256 data bits and valid) and the ``par_ready`` logic, under the 258 north pins, which are spread over the width of the lanes. The north input has 320 ps for buffer, wire and setup, so these registers sit at their pins.
+- Lane l occupies a column of (178 - 12) / 4, about 41 um, for LANES = 4. Its two macros stand in a stack on the column's west side below the north band: bank E on top, mirrored (MY) so that its pins face east, and bank O below it, turned (R180) so that its pins also face east. The stack is 2 x 33.6 = 67.2 um tall. The macros' read data pins lie at the ends of their pin edges that meet in the middle of the stack, and their write data and address pins within 19 um of that line, so all the lane's ring traffic gathers at the middle of the stack, where the bank select and the interpolator sit.
+- The slice region, about 31 x 67 um, lies east of the stack. It holds the staging register beside the write data pins, the ring read and interpolator at the middle, and the range generator and square root above and below them beside the address pins. The phase multiply, rotator and pair accumulator continue below the stack in the same column.
+- A strip about 12 um wide along the west edge holds the AHB-Lite registers, the crossings, the descriptor sequencer and the reset and scan control, under the west pins.
+- A band along the south edge holds the output packer and the child pin registers.
+
+A placement script places each lane's range, square-root, interpolator and rotator registers in bit-ordered slices, bit position down the rows and pipeline stage across, and writes their sites to a file. Its report counts the registers that lie within two rows of their sites in the routed database, and at least 95% must.
+
+Power grid
+----------
+
+Rails run on M1 and M2. Straps run on M5 and M6 over the core and over the macros, whose supply pins are on M4, and on M8 and M9. M8 and M9 carry power only, and the block's supply pins are its M9 straps. Signals use M1 to M7. Static IR drop is at most 3% of each rail, counting 2 mW for each macro (an estimate, since the macro views are abstract).
+
+Clock
+-----
+
+``core_clk`` enters on the west edge and is carried to the centre of the lane area on a trunk on M5 and M6, then balanced to the registers. The macros' clock pins, at the outer ends of each stack, are tapped about 50 ps ahead of the lane registers, because the macros need 50 ps of hold on their inputs and their read data has several hundred picoseconds of slack. ``fab_clk`` has its own small tree in the west strip.
+
+Timing budgets
+--------------
+
+.. list-table:: Budgets at SS, 0.63 V, 100 C
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - north input to pin register
+     - 1000 - 650 - 30 = 320 ps for buffer, wire and setup
+   * - north pin register to staging register
+     - one cycle, up to about 160 um of wire
+   * - macro read to register
+     - 218 ps access (typical view, 10% derate) plus the 4:1 select
+   * - south register to output
+     - 1000 - 450 - 30 = 520 ps from clock to pin
+   * - ``chd_ready`` to the output registers' load enable
+     - 1000 - 450 - 30 = 520 ps
+   * - west core inputs and outputs
+     - 1000 - 500 - 30 = 470 ps
+   * - AHB-Lite inputs and outputs
+     - 2500 - 1000 - 75 = 1425 ps
+   * - square root and rotator stages
+     - one 30-bit carry chain and a select each
+
+SLVT cells are at most 32% of all cells, and LVT is free. Port registers are placed at their pins.

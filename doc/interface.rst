@@ -131,6 +131,8 @@ Descriptor port
 
 ``dsc_ready`` is high only while a stage is running, its end-of-stage descriptor has not been taken, and the lane of the next descriptor has room for it. A lane holds the descriptor of its running beam and one more.
 
+The cosine must lie in -1 to +1 (raw -65536 to 65536). A larger magnitude, which the field can hold, can make a parent index run ahead of the child index and is the only way to get a negative radicand, which sets ``STATUS.NEGATIVE_RADICAND``.
+
 The window starts must be chosen so that, at child sample 0, each parent's sample index n (see :doc:`spec`) lies in 0 to 15. A beam that breaks this rule sets ``STATUS.WINDOW_ERROR`` and is still processed.
 
 Parent port

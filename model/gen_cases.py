@@ -267,11 +267,11 @@ def case_drift(rng, lanes):
     stage = drift_stage(rng)
     steepest = drift_cosine(stage)
     cosines = [ONE, 0, -ONE, steepest, -steepest]
-    numbers = beam_numbers(rng, lanes)
+    numbers = beam_numbers(rng, len(cosines))
 
     # drifting sides start at index 0 and straight ones at 15, for the widest spread
     beams = []
-    for i, cosine in enumerate(cosines[:lanes]):
+    for i, cosine in enumerate(cosines):
         firsts = [0 if drift(stage, cosine, side) > 1 else 15 for side in (0, 1)]
         beams.append(make_beam(stage, cosine, numbers[i], *firsts))
     fit_window(stage, beams)
@@ -369,10 +369,10 @@ CASES = [
      "Two full groups with N = 32, P = 64 and small offsets, for short runs with "
      "stalls, back-pressure, resets and register accesses."),
     ("drift", case_drift,
-     "One group at the drift limit (R0 = 300, d_A = -200 and d_B = +200, so "
-     "d^2 = 400 (R0 - |d|) exactly) with cosines +1, 0 and -1, then the cosines "
-     "of largest drift for parent B and parent A as far as the lanes go, which "
-     "must complete bit-exact."),
+     "Beams at the drift limit (R0 = 300, d_A = -200 and d_B = +200, so "
+     "d^2 = 400 (R0 - |d|) exactly) with cosines +1, 0 and -1, then two beams "
+     "with the cosines of largest drift for parent B and parent A, which must "
+     "complete bit-exact."),
     ("refused", case_refused,
      "The drift stage with |d_A| one LSB over the limit and d_B still at it, so "
      "CONFIG_ERROR is set, no descriptor or parent beat is accepted and "
@@ -448,7 +448,7 @@ def write_case(directory, name, builder, lanes):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the bench cases.")
-    parser.add_argument("--lanes", type=int, default=4, choices=(3, 4, 5))
+    parser.add_argument("--lanes", type=int, default=3, choices=(3, 4, 5))
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
     parser.add_argument("--quiet", action="store_true")
     options = parser.parse_args(argv)

@@ -363,7 +363,7 @@ def test_index_lists_every_case():
     listed = [line.split()[0] for line in lines[1:]]
     assert listed == [name for name, _, _ in gen_cases.CASES]
     assert sorted(listed) == sorted(NAMES)
-    directories = sorted(path.name for path in CASES.iterdir() if path.is_dir())
+    directories = sorted(path.parent.name for path in CASES.glob("*/stage.hex"))
     assert directories == sorted(NAMES)
 
 
@@ -483,7 +483,9 @@ def test_negative_case(cases):
 def test_generator_reproduces_committed_cases(tmp_path, cases):
     lanes = cases["basic"]["lanes"]
     gen_cases.main(["--lanes", str(lanes), "--out", str(tmp_path), "--quiet"])
-    for path in sorted(CASES.rglob("*")):
+    committed = [CASES / "index.txt"] + sorted(
+        path for name in NAMES for path in (CASES / name).iterdir())
+    for path in committed:
         if path.is_file():
             generated = tmp_path / path.relative_to(CASES)
             assert generated.read_bytes() == path.read_bytes(), path

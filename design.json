@@ -56,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=backpressure",
+      "+test=starved",
+      "+test=drift",
+      "+test=errors",
+      "+test=partial",
+      "+test=geometry",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=registers"
     ],
     "timescale": "1ns/1ps"
   },

@@ -99,7 +99,7 @@ Software writes the stage registers and then writes 1 to ``CTRL.ENABLE``. At the
 
 Each descriptor describes one child beam. Descriptor i of a stage goes to lane i mod LANES, where LANES is the lane count of the build (``INFO.LANES``). A group is LANES consecutive descriptors. The descriptor that carries the end-of-stage flag is the last of the stage and closes the last group, which can be partial. ``dsc_ready`` stays low after it until the next stage.
 
-For each beam the engine reads a window of P consecutive samples of each of its two parents, A and B, from the parent port, and writes N child samples to the child port. When the last child beat of the last beam has been transferred, the engine clears BUSY and sets ``STATUS.DONE``.
+For each beam the engine reads a window of P consecutive samples of each of its two parents, A and B, from the parent port, and writes N child samples to the child port. When the last child beat of the last beam has been transferred and every parent beat of the stage has been accepted, the engine clears BUSY and sets ``STATUS.DONE``. The unread ends of the last windows are therefore still taken after the last child beat, and a stage whose parent stream stops short never sets DONE.
 
 Descriptor port
 ---------------
@@ -146,7 +146,7 @@ A parent beat carries eight consecutive samples of one parent window: sample j o
 
 As an example with LANES = 4, P = 16 and six descriptors, the stream is: A0.0 A1.0 A2.0 A3.0 B0.0 B1.0 B2.0 B3.0 A0.1 A1.1 A2.1 A3.1 B0.1 B1.1 B2.1 B3.1 A4.0 A5.0 B4.0 B5.0 A4.1 A5.1 B4.1 B5.1, where A2.1 is beat 1 of parent A of descriptor 2.
 
-The engine accepts every beat of the stage, including the ends of windows that no child sample reads. ``par_ready`` is high only while a stage is running, the group's descriptors are known, and the ring buffer of the next beat's lane and parent has room for the whole beat. It is never high after the stage's last beat.
+The engine accepts every beat of the stage, including the ends of windows that no child sample reads. ``par_ready`` is high only while a stage is running, the group's descriptors are known, and the ring buffer of the next beat's lane and parent has room for the whole beat. It is low from the edge after the stage's last beat is accepted. Likewise ``dsc_ready`` is low from the edge after the end-of-stage descriptor is taken.
 
 Child port
 ----------
@@ -262,7 +262,7 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - LANES
      - lane count of the build
 
-R0 to SCALE are the stage registers. A write to one of them while ENABLE is 1 is ignored, completes OKAY and sets WRITE_IGNORED. Writing 1 to STATUS bit 8 clears WRITE_IGNORED, and other STATUS bits ignore writes. Writes to BEAMS_DONE and INFO are ignored and complete OKAY. Core-domain STATUS bits and BEAMS_DONE reach the register domain through synchronizers, so a read sees them up to 4 ``fab_clk`` cycles after they change.
+R0 to SCALE are the stage registers. A write to one of them while ENABLE is 1 is ignored, completes OKAY and sets WRITE_IGNORED. Writing 1 to STATUS bit 8 clears WRITE_IGNORED, and other STATUS bits ignore writes. Writes to BEAMS_DONE and INFO are ignored and complete OKAY. Core-domain STATUS bits and BEAMS_DONE reach the register domain through synchronizers, so a read sees them up to 4 ``fab_clk`` cycles after they change. BEAMS_DONE is cleared at the start of a stage, which changes several bits of its Gray code at once, so a read within 4 ``fab_clk`` cycles of a stage start can return any value.
 
 Bus transfers
 -------------
@@ -290,18 +290,18 @@ Both resets are synchronous, active low, and registered at their pins. A reset i
      - register domain
    * - ``core_rst_n`` low
      - ``par_ready``, ``dsc_ready`` and ``chd_valid`` are low from the first edge at which the pin is sampled low. The stage ends, and lanes, rings and buffers are emptied. BUSY, DONE and the error flags clear.
-     - Registers keep their values. Bus accesses complete normally, and STATUS reads show idle.
+     - Registers keep their values. Bus accesses complete normally, STATUS reads show idle and BEAMS_DONE reads 0.
    * - ``core_rst_n`` released
      - The ports stay closed until the next rising edge of ENABLE, which must come after the release. ENABLE held at 1 through the reset does not restart the engine.
      -
    * - ``fab_rst_n`` low
-     - The falling ENABLE aborts a running stage, as in Abort.
+     - The falling ENABLE aborts a running stage, as in Abort, counted from the ``fab_clk`` edge after the one that first samples the pin low. BEAMS_DONE keeps the core's count.
      - Every register returns to its reset value. Address phases while the reset register is asserted are ignored and answered OKAY, with ``ahb_hrdata`` 0.
    * - ``fab_rst_n`` released
      -
      - An address phase at the first ``fab_clk`` edge after the one that samples the pin high is taken.
 
-When ENABLE rises while the core domain is in reset, the engine does not start.
+When ENABLE rises while the core domain is in reset, the engine does not start. An address phase taken at the edge that first samples ``fab_rst_n`` low completes, and whether its write takes effect is free.
 
 Outcomes where requests meet
 ----------------------------

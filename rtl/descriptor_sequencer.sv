@@ -44,6 +44,7 @@ module descriptor_sequencer #(
   input  logic [LANES-1:0]        window_error,
   input  logic [LANES-1:0]        negative,
   input  logic                    stall,
+  input  logic                    stream_done,
   input  logic                    beam_sent,
 
   output logic                    running,
@@ -104,7 +105,7 @@ module descriptor_sequencer #(
   assign abort = state != IDLE && (fall || (state == RUN && stall));
   assign restart = start || abort;
   assign all_sent = beams_sent == beams_taken;
-  assign finish = state == RUN && end_taken && all_sent;
+  assign finish = state == RUN && end_taken && all_sent && stream_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin

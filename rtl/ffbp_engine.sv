@@ -123,6 +123,7 @@ module ffbp_engine #(
   logic [LANES-1:0] lane_window_error;
   logic [LANES-1:0] lane_negative;
   logic [LANES-1:0] lane_starving;
+  logic             stream_done;
   logic [LANES-1:0] lane_busy;
   logic             stall;
   logic             beam_sent;
@@ -167,6 +168,7 @@ module ffbp_engine #(
     .window_error    (lane_window_error),
     .negative        (lane_negative),
     .stall           (stall),
+    .stream_done     (stream_done),
     .beam_sent       (beam_sent),
     .running         (running),
     .clear           (clear),
@@ -210,7 +212,8 @@ module ffbp_engine #(
     .write_data_odd (write_data_odd),
     .lane_starving  (lane_starving),
     .lane_busy      (lane_busy),
-    .stall          (stall)
+    .stall          (stall),
+    .stream_done    (stream_done)
   );
 
   // lanes

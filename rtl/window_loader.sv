@@ -28,7 +28,8 @@ module window_loader #(
 
   input  logic [LANES-1:0]           lane_starving,
   input  logic [LANES-1:0]           lane_busy,
-  output logic                       stall
+  output logic                       stall,
+  output logic                       stream_done
 );
 
   localparam int LANE_BITS = $clog2(LANES);
@@ -172,6 +173,21 @@ module window_loader #(
         queue_lane[i] <= order_lane;
         queue_side[i] <= order_side;
       end
+    end
+  end
+
+  // end of the beat order
+  logic order_ended;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      order_ended <= 1'b0;
+      stream_done <= 1'b0;
+    end else begin
+      if (order_step && order_group_end && order_final) begin
+        order_ended <= 1'b1;
+      end
+      stream_done <= order_ended && count_after_pop == 2'd0;
     end
   end
 

@@ -24,3 +24,18 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable"]
+reason = "CTRL.ENABLE enters the core domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.r0", "u_regs.n", "u_regs.p", "u_regs.d_a", "u_regs.d_b", "u_regs.scale"]
+reason = "stage registers are held while ENABLE is 1 and copied at the synchronized rising edge of ENABLE"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.flags", "u_sequencer.running", "u_sequencer.beams_done_gray"]
+reason = "status levels and the Gray-coded beam count enter the register domain through two-flop synchronizers"

@@ -1,0 +1,1 @@
+tb/ffbp_tb.sv

@@ -262,7 +262,7 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - LANES
      - lane count of the build
 
-R0 to SCALE are the stage registers. A write to one of them while ENABLE is 1 is ignored, completes OKAY and sets WRITE_IGNORED. Writing 1 to STATUS bit 8 clears WRITE_IGNORED, and other STATUS bits ignore writes. Writes to BEAMS_DONE and INFO are ignored and complete OKAY. Core-domain STATUS bits and BEAMS_DONE reach the register domain through synchronizers, so a read sees them up to 4 ``fab_clk`` cycles after they change. BEAMS_DONE is cleared at the start of a stage, which changes several bits of its Gray code at once, so a read within 4 ``fab_clk`` cycles of a stage start can return any value.
+R0 to SCALE are the stage registers. A write to one of them while ENABLE is 1 is ignored, completes OKAY and sets WRITE_IGNORED. Writing 1 to STATUS bit 8 clears WRITE_IGNORED, and other STATUS bits ignore writes. Writes to BEAMS_DONE and INFO are ignored and complete OKAY. Core-domain STATUS bits and BEAMS_DONE reach the register domain through synchronizers, so a read sees them up to 4 ``fab_clk`` cycles after they change. The bits cross one by one, so software waits for DONE or an error bit rather than for BUSY low. BEAMS_DONE follows the count of finished beams at most one step in 4 ``core_clk`` cycles. BEAMS_DONE is cleared at the start of a stage, which changes several bits of its Gray code at once, so a read within 4 ``fab_clk`` cycles of a stage start can return any value.
 
 Bus transfers
 -------------
@@ -296,7 +296,7 @@ Both resets are synchronous, active low, and registered at their pins. A reset i
      -
    * - ``fab_rst_n`` low
      - The falling ENABLE aborts a running stage, as in Abort, counted from the ``fab_clk`` edge after the one that first samples the pin low. BEAMS_DONE keeps the core's count.
-     - Every register returns to its reset value. Address phases while the reset register is asserted are ignored and answered OKAY, with ``ahb_hrdata`` 0.
+     - Every register returns to its reset value, except STATUS bits 0 to 5, which are the core's and keep their values. Address phases while the reset register is asserted are ignored and answered OKAY, with ``ahb_hrdata`` 0.
    * - ``fab_rst_n`` released
      -
      - An address phase at the first ``fab_clk`` edge after the one that samples the pin high is taken.
@@ -320,7 +320,7 @@ Outcomes where requests meet
    * - a stage register write while ENABLE is 1
      - ignored, WRITE_IGNORED set
    * - a read right after a write of the same register
-     - returns the written value
+     - returns the register's value after the write
 
 Scan
 ----

@@ -61,7 +61,8 @@ module ahb_regs #(
   logic [15:0]          beams_done;
   logic [31:0]          register_word [REGISTERS];
 
-  // pin reset, used directly as the domain reset
+  // The pin register is the domain reset itself, with no tree behind it,
+  // so that an address phase at the first edge after release is taken.
   always_ff @(posedge fab_clk) begin
     rst <= ~fab_rst_n;
   end

@@ -437,11 +437,28 @@ module descriptor_sequencer #(
     end
   end
 
+  // The exported count steps at most once in four cycles, so that each
+  // fab_clk sample of its Gray code sees at most one bit change.
+  logic [15:0] beams_exported;
+  logic [1:0]  export_wait;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      beams_exported <= '0;
+      export_wait <= '0;
+    end else if (export_wait != 2'd0) begin
+      export_wait <= export_wait - 2'd1;
+    end else if (beams_exported != beams_sent) begin
+      beams_exported <= beams_exported + 16'd1;
+      export_wait <= 2'd3;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beams_done_gray <= '0;
     end else begin
-      beams_done_gray <= beams_sent ^ (beams_sent >> 1);
+      beams_done_gray <= beams_exported ^ (beams_exported >> 1);
     end
   end
 

@@ -47,12 +47,19 @@ module output_packer #(
     end
   end
 
+  // each sample position written with a constant select
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (child_valid[l]) begin
-        buffer_data[l][fill_slot[l]][32 * fill[l] +: 32] <= child_data[l];
-        buffer_beam[l][fill_slot[l]] <= child_beam[l];
-        buffer_last[l][fill_slot[l]] <= child_last[l];
+      for (int slot = 0; slot < 2; slot++) begin
+        if (child_valid[l] && fill_slot[l] == slot[0]) begin
+          for (int sample = 0; sample < 4; sample++) begin
+            if (fill[l] == 2'(sample)) begin
+              buffer_data[l][slot][32 * sample +: 32] <= child_data[l];
+            end
+          end
+          buffer_beam[l][slot] <= child_beam[l];
+          buffer_last[l][slot] <= child_last[l];
+        end
       end
     end
   end

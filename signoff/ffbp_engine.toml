@@ -39,3 +39,8 @@ reason = "stage registers are held while ENABLE is 1 and copied at the synchroni
 scheme = "synchroniser"
 from = ["u_sequencer.flags", "u_sequencer.running", "u_sequencer.beams_done_gray"]
 reason = "status levels and the Gray-coded beam count enter the register domain through two-flop synchronizers"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite burst and protection are ignored, SEQ and NONSEQ are taken alike, and no register has bits above 23"

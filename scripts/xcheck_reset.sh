@@ -14,7 +14,7 @@ case $mode in
 esac
 
 log=$build/$mode.log
-tools/simulate.sh --threads 2 --top xcheck_tb --seed 1 \
+tools/simulate.sh --top xcheck_tb --seed 1 \
   "${design[@]}" -v "$cells" tests/unit/xcheck_tb.sv > "$log" 2>&1
 rc=$?
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)

@@ -39,7 +39,7 @@ else
 fi
 
 # four-state simulator
-tools/simulate.sh --threads 2 --top ahb_regs_tb --seed 1 "${sources[@]}" > "$build/four_state.log" 2>&1
+tools/simulate.sh --top ahb_regs_tb --seed 1 "${sources[@]}" > "$build/four_state.log" 2>&1
 judge four-state "$build/four_state.log" $?
 
 echo "regs: $total_passed passed, $total_failed failed"

@@ -278,6 +278,28 @@ def case_drift(rng, lanes):
     return stage, close(beams), make_windows(rng, len(beams), stage["p"]), 0
 
 
+def case_mirror(rng, lanes):
+    # positive d_A at the limit, with bit 6 of d_A and bit 8 of R0 - |d_A|
+    # set and clear as a single wrong bit of the check's magnitude or
+    # difference would refuse the stage
+    r0 = raw(420)
+    while True:
+        offset = largest_offset(r0)
+        if offset >> 6 & 1 == 0 and (r0 - offset) >> 8 & 1:
+            break
+        r0 += 1
+    stage = {"r0": r0, "d_a": offset, "d_b": -offset, "n": 64, "p": 8,
+             "scale": rng.randrange(1 << model.SCALE_BITS)}
+    cosines = [ONE, -ONE, 0]
+    numbers = beam_numbers(rng, len(cosines))
+    beams = []
+    for i, cosine in enumerate(cosines):
+        firsts = [0 if drift(stage, cosine, side) > 1 else 15 for side in (0, 1)]
+        beams.append(make_beam(stage, cosine, numbers[i], *firsts))
+    fit_window(stage, beams)
+    return stage, close(beams), make_windows(rng, len(beams), stage["p"]), 0
+
+
 def case_refused(rng, lanes):
     stage, beams, windows, _ = case_drift(random.Random("drift"), lanes)
     stage = dict(stage, d_a=stage["d_a"] - 1)
@@ -373,6 +395,10 @@ CASES = [
      "d^2 = 400 (R0 - |d|) exactly) with cosines +1, 0 and -1, then two beams "
      "with the cosines of largest drift for parent B and parent A, which must "
      "complete bit-exact."),
+    ("mirror", case_mirror,
+     "The drift limit with the signs of the offsets swapped, d_A positive, "
+     "at an R0 where bit 6 of d_A is clear and bit 8 of R0 - |d_A| is set, "
+     "which must complete bit-exact."),
     ("refused", case_refused,
      "The drift stage with |d_A| one LSB over the limit and d_B still at it, so "
      "CONFIG_ERROR is set, no descriptor or parent beat is accepted and "

@@ -12,7 +12,7 @@ import ffbp_model as model
 import gen_cases
 
 CASES = MODEL.parent / "tests" / "cases"
-NAMES = ["workload", "basic", "drift", "refused", "badwindow", "stall",
+NAMES = ["workload", "basic", "drift", "mirror", "refused", "badwindow", "stall",
          "partial1", "partial3", "geometry", "starved", "negative"]
 RANGE_TOP = (1 << model.RANGE_BITS) - 1
 RADICAND_TOP = (1 << model.RADICAND_BITS) - 1

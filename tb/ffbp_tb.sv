@@ -1031,6 +1031,7 @@ module ffbp_tb;
       "drift": begin
         plan("drift", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
         plan("drift", PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 60, 1'b0);
+        plan("mirror", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
       end
       "errors": begin
         plan("refused", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);

@@ -1,0 +1,164 @@
+THREADS ?= 8
+LANES ?= 3
+DESIGN_TOP := ffbp_engine
+BUILD ?= build/flow
+
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FUNC_SDC := constraints/$(DESIGN_TOP)_func.sdc
+SHIFT_SDC := constraints/$(DESIGN_TOP)_shift.sdc
+
+# platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VTS := R L SL
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEF := $(LEF_DIR)/fakeregfile_128x64.lef
+MACRO_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+MACRO_CELL := fakeregfile_128x64
+slow_libs = $(foreach vt,$(VTS),\
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+SLOW_LIBS := $(slow_libs)
+
+# DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by the flow or the rtl
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRH* DHLx* DLLx*
+
+export THREADS LANES DESIGN_TOP BUILD RTL_FILES FUNC_SDC SHIFT_SDC PLATFORM_DIR TECH_LEF CELL_LEFS \
+	MACRO_LEF MACRO_LIB MACRO_CELL SLOW_LIBS DONT_USE
+
+include tools/tools.mk
+
+STAGES := floorplan scan_swap slices global_place scan_stitch detail_place
+SETTINGS := flow/settings.tcl
+SHELL := /bin/bash
+INPUTS := $(BUILD)/inputs
+
+.PHONY: all synth floorplan place ci-flow equiv early-def pictures check-floorplan check-floorplan-bad \
+	slvt slice-report tool-versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# content stamps: a stage reruns only when the text of its inputs changes
+define stamp
+	@mkdir -p $(dir $@)
+	@{ $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+stage_settings = grep -E '^set ($(1))\(' $(SETTINGS)
+flow_common := flow/load.tcl
+
+# synthesis
+synth: $(BUILD)/synth/synth.v
+
+$(INPUTS)/synth: FORCE
+	$(call stamp,md5sum $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl; echo '$(SLOW_LIBS) $(DONT_USE) $(LANES)')
+
+$(BUILD)/synth/synth.v: $(INPUTS)/synth
+	@mkdir -p $(BUILD)/synth
+	$(call synth_run,$(BUILD)/synth)
+	$(PYTHON) scripts/slvt_share.py $@
+
+# layout stages
+$(INPUTS)/floorplan: FORCE
+	$(call stamp,md5sum $(BUILD)/synth/synth.v flow/floorplan.tcl $(flow_common) $(FUNC_SDC); $(call stage_settings,platform|floorplan|pins|grid))
+
+$(INPUTS)/scan_swap: FORCE
+	$(call stamp,md5sum $(BUILD)/floorplan.odb flow/scan_swap.tcl $(flow_common) $(FUNC_SDC); $(call stage_settings,platform|scan))
+
+$(INPUTS)/slices: FORCE
+	$(call stamp,md5sum $(BUILD)/scan_swap.odb flow/slices.tcl $(flow_common) $(FUNC_SDC); $(call stage_settings,platform|slices))
+
+$(INPUTS)/global_place: FORCE
+	$(call stamp,md5sum $(BUILD)/slices.odb flow/global_place.tcl $(flow_common) $(FUNC_SDC); $(call stage_settings,platform|place))
+
+$(INPUTS)/scan_stitch: FORCE
+	$(call stamp,md5sum $(BUILD)/global_place.odb flow/scan_stitch.tcl $(flow_common) $(FUNC_SDC) $(SHIFT_SDC); $(call stage_settings,platform|scan))
+
+$(INPUTS)/detail_place: FORCE
+	$(call stamp,md5sum $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(flow_common) $(FUNC_SDC); $(call stage_settings,platform|place|report))
+
+# each stamp waits for the stage before it, and only a changed stamp starts the stage
+$(INPUTS)/floorplan: | $(BUILD)/synth/synth.v
+$(INPUTS)/scan_swap: | $(BUILD)/floorplan.odb
+$(INPUTS)/slices: | $(BUILD)/scan_swap.odb
+$(INPUTS)/global_place: | $(BUILD)/slices.odb
+$(INPUTS)/scan_stitch: | $(BUILD)/global_place.odb
+$(INPUTS)/detail_place: | $(BUILD)/scan_stitch.odb
+
+$(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(INPUTS)/%
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(call pnr_run,flow/$*.tcl,$(BUILD)/logs/$*.log)
+
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/detail_place.odb slvt slice-report check-floorplan
+
+LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
+check_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --start-def $(BUILD)/floorplan.def \
+	--settings $(SETTINGS) --require-scan --lef $(LEFS)
+
+# continuous integration: the whole flow, global placement and scan stitching included, then the own
+# checks; legalization costs seconds and gives the early sign-off run a legal placement
+ci-flow: $(BUILD)/detail_place.odb check-floorplan slvt
+	$(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites.txt --def $(BUILD)/placed.def --report-only
+
+early-def: $(BUILD)/detail_place.odb
+	@echo "$(BUILD)/placed.def"
+
+# own checks
+check-floorplan: $(BUILD)/detail_place.odb
+	$(call check_floorplan,$(BUILD)/placed.def)
+
+check-floorplan-bad:
+	@if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+		--settings tests/cases/floorplan_bad_settings.tcl --require-scan --lef $(LEFS); then \
+		echo "check_floorplan passed a bad floorplan"; exit 1; \
+	else echo "check_floorplan refused the bad floorplan, as it must"; fi
+
+slvt: $(BUILD)/detail_place.odb
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/placed.def
+
+slice-report: $(BUILD)/detail_place.odb
+	$(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites.txt --def $(BUILD)/placed.def \
+		| tee $(BUILD)/reports/slices.rpt; exit $${PIPESTATUS[0]}
+
+# equivalence of the placed netlist with the rtl, scan_en held low and the scan outputs left out
+equiv: $(BUILD)/detail_place.odb
+	@rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
+	$(call synth_reference,$(BUILD)/equiv/in/ref.v)
+	$(PYTHON) scripts/remove_ports.py --port scan_out $(BUILD)/detail_place.v $(BUILD)/equiv/in/netlist.v
+	$(call equiv_job,$(BUILD)/synth/stages,$(BUILD)/equiv/job.yaml)
+	$(call equiv_run,$(BUILD)/equiv)
+
+# pictures
+pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png
+
+$(BUILD)/floorplan.png: $(BUILD)/floorplan.odb
+$(BUILD)/placed.png: $(BUILD)/detail_place.odb
+$(BUILD)/floorplan.png $(BUILD)/placed.png:
+	PICTURE_DEF=$(basename $@).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/$(notdir $(basename $@))_picture.log 2>&1
+
+# targets added by other owners
+# model:
+# cases:
+# bench:
+# unit:
+# signoff-ci:
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

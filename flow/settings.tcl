@@ -1,0 +1,75 @@
+# platform
+set platform(site) asap7sc7p5t
+set platform(tap_cell) TAPCELL_ASAP7_75t_R
+set platform(buffer) BUFx2_ASAP7_75t_R
+set platform(signal_layers) M2-M7
+set platform(clock_layers) M4-M7
+set platform(power_layers) {M8 M9}
+set platform(supply_pin_layer) M9
+set platform(macro_cell) fakeregfile_128x64
+set platform(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
+
+# floorplan
+set floorplan(utilization) 0.54
+set floorplan(aspect) 1.6
+set floorplan(core_width) 0
+set floorplan(core_height) 0
+set floorplan(core_margin) 1.35
+set floorplan(north_band) 6.0
+set floorplan(west_strip) 16.2
+set floorplan(macro_halo) 1.5
+set floorplan(tap_distance) 25
+set floorplan(min_row_width) 14.0
+
+# pins
+set pins(north) {par_valid par_data* par_ready}
+set pins(south) {chd_valid chd_last chd_beam* chd_ready chd_data*}
+set pins(west) {dsc_valid dsc_data* dsc_ready core_rst_n core_clk fab_clk fab_rst_n ahb_* scan_en scan_in* scan_out*}
+set pins(horizontal_layer) M4
+set pins(vertical_layer) M5
+set pins(track_pitch) 0.048
+set pins(track_offset) 0.012
+set pins(corner_keepout) 2.0
+
+# grid
+set grid(rail_width) 0.018
+set grid(m5) {0.12 0.072 5.4 0.3}
+set grid(m6) {0.288 0.096 5.4 0.513}
+set grid(m7) {0.544 0.544 21.6 2.0}
+set grid(m8) {1.6 1.6 21.6 4.0}
+set grid(m9) {1.6 1.6 21.6 6.0}
+set grid(macro_m7) {0.544 0.544 4.32 0.6}
+set grid(m6_m7_cut_pitch) 0.078
+set grid(m8_m9_cut_pitch) 0.114
+set grid(macro_halo) 0.5
+
+# scan
+set scan(chains) 8
+set scan(fab_chains) 1
+set scan(flop_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan(sync_pattern) {*sync*.stage1_q*}
+set scan(enable_fanout) 24
+set scan(enable_buffer) BUFx4f_ASAP7_75t_R
+set scan(band_height) 10.8
+
+# slices
+set slices(density) 0.55
+set slices(max_rows) 32
+set slices(east_units) {range staging_even read interp staging_odd sqrt}
+set slices(south_units) {rotator}
+set slices(centre_unit) read
+set slices(units) {range sqrt interp rotator read staging}
+set slices(unit_range) {lane u_range}
+set slices(unit_sqrt) {lane u_sqrt}
+set slices(unit_interp) {lane u_interp}
+set slices(unit_rotator) {lane u_rotator}
+set slices(unit_read) {lane rd_}
+set slices(unit_staging) {loader stage}
+
+# place
+set place(density) 0.62
+set place(seed) 1
+set place(max_displacement) 10
+
+# report
+set report(path_count) 10

@@ -44,3 +44,20 @@ reason = "status levels and the Gray-coded beam count enter the register domain 
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB-Lite burst and protection are ignored, SEQ and NONSEQ are taken alike, and no register has bits above 23"
+
+# the clock and scan ports in functional mode have the same driver and load as the other ports
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fab_clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10

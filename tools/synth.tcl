@@ -28,6 +28,11 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(FUNC_SDC)
 
+# placement and the clock tree take part of the period that synthesis sees
+if {[info exists ::env(SYNTH_MARGIN_PS)] && $::env(SYNTH_MARGIN_PS) > 0} {
+  set_clock_uncertainty -setup [expr {30 + $::env(SYNTH_MARGIN_PS)}] [get_clocks core_clk]
+}
+
 synthesize -stages $out/stages
 
 report_results

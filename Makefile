@@ -29,9 +29,12 @@ slow_libs = $(foreach vt,$(VTS),\
 SLOW_LIBS := $(slow_libs)
 
 # DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by the flow or the rtl
+# synthesis aims this far inside the period, for placement and the clock tree
+SYNTH_MARGIN_PS ?= 100
+
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRH* DHLx* DLLx*
 
-export THREADS LANES DESIGN_TOP BUILD RTL_FILES FUNC_SDC SHIFT_SDC PLATFORM_DIR TECH_LEF CELL_LEFS \
+export THREADS LANES SYNTH_MARGIN_PS DESIGN_TOP BUILD RTL_FILES FUNC_SDC SHIFT_SDC PLATFORM_DIR TECH_LEF CELL_LEFS \
 	MACRO_LEF MACRO_LIB MACRO_CELL SLOW_LIBS DONT_USE
 
 include tools/tools.mk
@@ -61,7 +64,7 @@ flow_common := flow/load.tcl
 synth: $(BUILD)/synth/synth.v
 
 $(INPUTS)/synth: FORCE
-	$(call stamp,md5sum $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl; echo '$(SLOW_LIBS) $(DONT_USE) $(LANES)')
+	$(call stamp,md5sum $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl; echo '$(SLOW_LIBS) $(DONT_USE) $(LANES) $(SYNTH_MARGIN_PS)')
 
 $(BUILD)/synth/synth.v: $(INPUTS)/synth
 	@mkdir -p $(BUILD)/synth
@@ -148,12 +151,43 @@ $(BUILD)/floorplan.png $(BUILD)/placed.png:
 	PICTURE_DEF=$(basename $@).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/$(notdir $(basename $@))_picture.log 2>&1
 
-# targets added by other owners
-# model:
-# cases:
-# bench:
-# unit:
-# signoff-ci:
+# model, cases and benches
+.PHONY: model cases cases-check unit bench scan-check xcheck ci signoff-function signoff-early
+
+model:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --lanes $(LANES)
+
+cases-check:
+	@rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --lanes $(LANES) --out build/cases --quiet
+	@for name in $$(ls build/cases); do diff -rq tests/cases/$$name build/cases/$$name || exit 1; done
+	@echo "tests/cases agrees with the generator"
+
+unit:
+	bash tests/unit/run.sh
+	bash tests/unit/run_regs.sh
+	bash scripts/xcheck_reset.sh top
+	bash scripts/xcheck_reset.sh bad
+
+bench:
+	bash tb/run.sh
+
+scan-check: $(BUILD)/scan_stitch.odb
+	bash scripts/scan_shift.sh $(BUILD)/scan_stitch.v
+	bash scripts/scan_shift.sh --expect-fail $(BUILD)/scan_stitch.v
+
+# sign-off groups that need no layout, and the early run on the placed design
+signoff-function:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+
+signoff-early: $(BUILD)/detail_place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/placed.def --out build/signoff/early
+
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
 
 tool-versions:
 	@$(TOOL_VERSIONS)

@@ -48,7 +48,7 @@ seed_of() {
 }
 
 # two-state build and runs
-if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal \
+if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal \
     --top-module ffbp_tb -Mdir "$build/verilator" -o ffbp_tb \
     -f "$build/kit_cells.f" -f rtl/files.f -f tb/files.f > "$build/logs/verilator_build.log" 2>&1; then
   echo "build failed, see $build/logs/verilator_build.log"

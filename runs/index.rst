@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, failed ones too. Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, with ideal clocks before the clock tree. Hold, overflow and DRC are given once the clock tree and the router have run. Each run has a record beside this page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um^2)
+     - cells
+   * - :doc:`lanes`
+     - 6f2fb8b
+     - synthesis, LANES = 4 and 3
+     - -18 and +4 (estimate)
+     -
+     -
+     -
+     -
+     - 12,582 and 9,664
+     - 70,895 and 54,438
+   * - :doc:`place-1`
+     - 6f2fb8b
+     - detailed placement
+     - -46.9
+     - -430.9
+     -
+     -
+     -
+     - 9,113
+     - 59,464
+   * - :doc:`place-2`
+     - 773275e
+     - detailed placement
+     - -137.8
+     - -750.3
+     -
+     -
+     -
+     - 9,122
+     - 59,419
+   * - :doc:`place-2` (FAx1 kept out)
+     - 773275e
+     - detailed placement
+     - +10.2
+     - 0
+     -
+     -
+     -
+     - 10,306
+     - 73,501
+   * - :doc:`place-3`
+     - see record
+     - detailed placement
+     - -47.0
+     - -80.1
+     -
+     -
+     -
+     - 9,446
+     - 60,792

@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Runs every CI step even after a failure, then prints one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local started=$SECONDS
+  echo "== $name"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAILED in $((SECONDS - started)) s, last lines of $logs/$name.log:"
+    tail -n 25 "$logs/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+step model make model
+step cases make cases-check
+step unit make unit
+step signoff-function make signoff-function THREADS="$threads"
+step flow make ci-flow THREADS="$threads"
+step scan make scan-check THREADS="$threads"
+step floorplan-check-refuses-bad make check-floorplan-bad
+step signoff-early make signoff-early THREADS="$threads"
+step equivalence make equiv THREADS="$threads"
+
+echo "ci: ${failures[*]:-no failures}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

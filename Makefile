@@ -27,6 +27,7 @@ slow_libs = $(foreach vt,$(VTS),\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 SLOW_LIBS := $(slow_libs)
+FAST_LIBS := $(subst _SS_,_FF_,$(slow_libs))
 
 # DFFHQx4 has no scan twin, and the scan flops and clock gates are placed by the flow or the rtl
 # synthesis aims this far inside the period, for placement and the clock tree
@@ -35,7 +36,7 @@ SYNTH_MARGIN_PS ?= 100
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRH* DHLx* DLLx*
 
 export THREADS LANES SYNTH_MARGIN_PS DESIGN_TOP BUILD RTL_FILES FUNC_SDC SHIFT_SDC PLATFORM_DIR TECH_LEF CELL_LEFS \
-	MACRO_LEF MACRO_LIB MACRO_CELL SLOW_LIBS DONT_USE
+	MACRO_LEF MACRO_LIB MACRO_CELL SLOW_LIBS FAST_LIBS DONT_USE
 
 include tools/tools.mk
 
@@ -150,6 +151,32 @@ $(BUILD)/placed.png: $(BUILD)/detail_place.odb
 $(BUILD)/floorplan.png $(BUILD)/placed.png:
 	PICTURE_DEF=$(basename $@).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/$(notdir $(basename $@))_picture.log 2>&1
+
+# flow checks on planted faults: each fault must be refused with its own error, the control must pass
+FLOW_BAD := build/flow_bad
+flow_bad_cases := clean missing_delay unmatched_port macro_overlap floating_rail unpowered_cell
+flow_bad_error.missing_delay := ERROR: check_setup is not clean
+flow_bad_error.unmatched_port := ERROR: .* queries that match nothing
+flow_bad_error.macro_overlap := ERROR: macros .* overlap
+flow_bad_error.floating_rail := ERROR.*Check connectivity failed on VDD
+flow_bad_error.unpowered_cell := ERROR: .* supply pins are on no net
+
+.PHONY: check-flow-bad
+
+check-flow-bad: $(foreach case,$(flow_bad_cases),$(FLOW_BAD)/$(case).result)
+	@cat $^
+	@! grep -q '^FAILED' $^
+
+$(FLOW_BAD)/%.result: export FLOW_BAD_DIR := $(FLOW_BAD)
+$(FLOW_BAD)/%.result: tests/cases/flow_bad/%.tcl $(BUILD)/detail_place.odb FORCE
+	@mkdir -p $(FLOW_BAD)/logs
+	@log=$(FLOW_BAD)/logs/$*.log; expect='$(flow_bad_error.$*)'; \
+	if ( $(call pnr_run,$<,$$log) ) > /dev/null; then passed=1; else passed=0; fi; \
+	if [ -z "$$expect" ]; then \
+		if [ $$passed = 1 ]; then echo "ok      $* passed"; else echo "FAILED  $* failed, see $$log"; fi; \
+	elif [ $$passed = 1 ]; then echo "FAILED  $* passed a planted fault"; \
+	elif seen=$$(grep -m1 -E "$$expect" $$log); then echo "ok      $* refused: $$seen"; \
+	else echo "FAILED  $* failed without '$$expect', see $$log"; fi > $@
 
 # model, cases and benches
 .PHONY: model cases cases-check unit bench scan-check xcheck ci signoff-function signoff-early

@@ -17,6 +17,7 @@ check_macros
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $reports/grid_$net.rpt
 }
+check_supply_pins
 
 # timing at the slow corner, ideal clocks
 estimate_parasitics -placement

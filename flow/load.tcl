@@ -158,3 +158,20 @@ proc check_macros {} {
     lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+
+# every supply pin of every instance on a net, which check_power_grid does not see
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    puts "supply pins on no net: [lrange $open 0 9]"
+    fail "[llength $open] supply pins are on no net"
+  }
+}

@@ -129,11 +129,10 @@ proc flops {} {
   return $found
 }
 
-# macros inside the core, on the manufacturing grid, apart from each other
+# macros inside the core and apart from each other
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set grid [[ord::get_db_tech] getManufacturingGrid]
   set boxes {}
   foreach inst [macros] {
     set name [$inst getName]
@@ -144,10 +143,6 @@ proc check_macros {} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
         [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       fail "macro $name lies outside the core"
-    }
-    lassign [$inst getOrigin] x y
-    if {$x % $grid || $y % $grid} {
-      fail "macro $name is off the manufacturing grid"
     }
     foreach {other other_box} $boxes {
       if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&

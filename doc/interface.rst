@@ -301,7 +301,7 @@ Both resets are synchronous, active low, and registered at their pins. A reset i
      -
      - An address phase at the first ``fab_clk`` edge after the one that samples the pin high is taken.
 
-When ENABLE rises while the core domain is in reset, the engine does not start. An address phase taken at the edge that first samples ``fab_rst_n`` low completes, and whether its write takes effect is free.
+When ENABLE rises while the core domain is in reset, the engine does not start, except that a rise that reaches the core in the last 2 ``core_clk`` cycles of the reset can be taken after the release, because of the synchronizer's delay. An address phase taken at the edge that first samples ``fab_rst_n`` low completes, and whether its write takes effect is free.
 
 Outcomes where requests meet
 ----------------------------

@@ -2,8 +2,8 @@
 stages=$(realpath "$1")
 shift
 echo "input_paths:"
-echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-echo "  - ['in/netlist.v', 'in/ref.v.boxes']"
+echo "  - ['in/ref.v', 'in/rtl.v.boxes']"
+echo "  - ['in/netlist.v', 'in/rtl.v.boxes']"
 echo "verilog_design1_top: '${DESIGN_TOP}'"
 echo "verilog_design2_top: '${DESIGN_TOP}'"
 printf "liberty_files: ["
@@ -15,7 +15,8 @@ done
 echo "]"
 echo "mode: replace"
 echo "golden_x: free"
-echo "coarse_cells: true"
+echo "coarse_cells: words"
+echo "registers: paired"
 echo "clock: ['core_clk', 'fab_clk']"
 echo "control_rule: off"
 echo "constants: {scan_en: 0}"

@@ -16,7 +16,7 @@ read_liberty $::env(MACRO_LIB)
 set_dont_use $::env(DONT_USE)
 
 # design
-read_rtl -top $::env(DESIGN_TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+read_rtl -undefined fixed -top $::env(DESIGN_TOP) -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 
 # the macro comes from its Liberty view, also where the file list holds its simulation model
 read_rtl -blackbox $::env(MACRO_CELL)
@@ -33,7 +33,9 @@ if {[info exists ::env(SYNTH_MARGIN_PS)] && $::env(SYNTH_MARGIN_PS) > 0} {
   set_clock_uncertainty -setup [expr {30 + $::env(SYNTH_MARGIN_PS)}] [get_clocks core_clk]
 }
 
-synthesize -stages $out/stages
+# words.v is the design as read with the netlist's register names, the reference
+# of the equivalence check
+synthesize -stages $out/stages -words $out/words.v
 
 report_results
 report_results > $out/synth.rpt

@@ -40,12 +40,12 @@ export THREADS LANES SYNTH_MARGIN_PS DESIGN_TOP BUILD RTL_FILES FUNC_SDC SHIFT_S
 
 include tools/tools.mk
 
-STAGES := floorplan scan_swap slices global_place scan_stitch detail_place
+STAGES := floorplan scan_swap slices global_place scan_stitch detail_place clock_tree route finish
 SETTINGS := flow/settings.tcl
 SHELL := /bin/bash
 INPUTS := $(BUILD)/inputs
 
-.PHONY: all synth floorplan place ci-flow equiv early-def pictures check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place clock-tree route finish gds views signoff ci-flow equiv early-def pictures check-floorplan check-floorplan-bad \
 	slvt slice-report tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -60,6 +60,7 @@ endef
 
 stage_settings = grep -E '^set ($(1))\(' $(SETTINGS)
 flow_common := flow/load.tcl
+flow_corners := $(flow_common) flow/corners.tcl
 
 # synthesis
 synth: $(BUILD)/synth/synth.v
@@ -91,6 +92,18 @@ $(INPUTS)/scan_stitch: FORCE
 $(INPUTS)/detail_place: FORCE
 	$(call stamp,md5sum $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(flow_common) $(FUNC_SDC); $(call stage_settings,platform|place|report))
 
+$(INPUTS)/clock_tree: FORCE
+	$(call stamp,md5sum $(BUILD)/detail_place.odb $(BUILD)/slice_sites.txt flow/clock_tree.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
+		echo '$(FAST_LIBS)'; $(call stage_settings,platform|floorplan|scan|clock_tree|report))
+
+$(INPUTS)/route: FORCE
+	$(call stamp,md5sum $(BUILD)/clock_tree.odb flow/route.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
+		echo '$(FAST_LIBS)'; $(call stage_settings,platform|clock_tree|route|report))
+
+$(INPUTS)/finish: FORCE
+	$(call stamp,md5sum $(BUILD)/route.odb flow/finish.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
+		echo '$(FAST_LIBS)'; $(call stage_settings,platform|finish|report))
+
 # each stamp waits for the stage before it, and only a changed stamp starts the stage
 $(INPUTS)/floorplan: | $(BUILD)/synth/synth.v
 $(INPUTS)/scan_swap: | $(BUILD)/floorplan.odb
@@ -98,6 +111,9 @@ $(INPUTS)/slices: | $(BUILD)/scan_swap.odb
 $(INPUTS)/global_place: | $(BUILD)/slices.odb
 $(INPUTS)/scan_stitch: | $(BUILD)/global_place.odb
 $(INPUTS)/detail_place: | $(BUILD)/scan_stitch.odb
+$(INPUTS)/clock_tree: | $(BUILD)/detail_place.odb
+$(INPUTS)/route: | $(BUILD)/clock_tree.odb
+$(INPUTS)/finish: | $(BUILD)/route.odb
 
 $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(INPUTS)/%
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -105,6 +121,42 @@ $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(INPUTS)/%
 
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/detail_place.odb slvt slice-report check-floorplan
+clock-tree: $(BUILD)/clock_tree.odb
+route: $(BUILD)/route.odb
+finish: $(BUILD)/finish.odb
+
+# files that the finish stage writes beside its database
+$(addprefix $(BUILD)/finish.,def v spef sdc lef): $(BUILD)/finish.odb ;
+
+# gds: the cells' own layouts; the macro's kit view has none, so its cell stays empty
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS := $(BUILD)/$(DESIGN_TOP).gds
+
+gds: $(GDS)
+
+$(GDS): $(BUILD)/finish.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $(BUILD)/finish.def --tech $(KLAYOUT_TECH) --lef $(LEFS) --gds $(CELL_GDS) \
+		--empty '$(MACRO_CELL)' --out $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/logs/gds.log; exit 1; }
+
+# hand-off views: abstract, timing models at both corners, netlist, parasitics and constraints
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_TOP),.lef _ss.lib _ff.lib .v .spef .sdc)
+
+views: $(VIEW_FILES) $(GDS)
+
+$(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/finish.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# the models' constraints leave out the input drivers, which would be counted into every arc
+$(VIEWS)/model.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/finish.odb $(VIEWS)/model.sdc flow/views.tcl $(flow_corners)
+	export VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc && \
+		$(call pnr_run,flow/views.tcl,$(BUILD)/logs/views_$*.log)
 
 LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --start-def $(BUILD)/floorplan.def \
@@ -138,19 +190,24 @@ slice-report: $(BUILD)/detail_place.odb
 # equivalence of the placed netlist with the rtl, scan_en held low and the scan outputs left out
 equiv: $(BUILD)/detail_place.odb
 	@rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
-	$(call synth_reference,$(BUILD)/equiv/in/ref.v)
+	$(call synth_reference,$(BUILD)/equiv/in/rtl.v)
+	$(PYTHON) scripts/remove_ports.py --port scan_out $(BUILD)/synth/words.v $(BUILD)/equiv/in/ref.v
 	$(PYTHON) scripts/remove_ports.py --port scan_out $(BUILD)/detail_place.v $(BUILD)/equiv/in/netlist.v
 	$(call equiv_job,$(BUILD)/synth/stages,$(BUILD)/equiv/job.yaml)
 	$(call equiv_run,$(BUILD)/equiv)
 
 # pictures
-pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png
+pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png $(BUILD)/routed.png
 
 $(BUILD)/floorplan.png: $(BUILD)/floorplan.odb
 $(BUILD)/placed.png: $(BUILD)/detail_place.odb
 $(BUILD)/floorplan.png $(BUILD)/placed.png:
 	PICTURE_DEF=$(basename $@).def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/$(notdir $(basename $@))_picture.log 2>&1
+
+$(BUILD)/routed.png: $(BUILD)/finish.def
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
 
 # flow checks on planted faults: each fault must be refused with its own error, the control must pass
 FLOW_BAD := build/flow_bad
@@ -212,6 +269,22 @@ signoff-function:
 
 signoff-early: $(BUILD)/detail_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/placed.def --out build/signoff/early
+
+# the whole sign-off on the routed design, then the own checks; every step runs, and any failure fails
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_JOBS ?= 4
+
+signoff: views
+	@failed=""; \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+		|| failed="$$failed signoff"; \
+	bash scripts/scan_shift.sh --report $(BUILD)/reports/scan_chains.rpt $(BUILD)/finish.v || failed="$$failed scan_shift"; \
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/finish.def || failed="$$failed slvt_share"; \
+	$(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites.txt --def $(BUILD)/finish.def \
+		| tee $(BUILD)/reports/slices_routed.rpt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed slice_report"; \
+	bash scripts/xcheck_reset.sh top || failed="$$failed xcheck_reset"; \
+	$(call check_floorplan,$(BUILD)/finish.def) || failed="$$failed check_floorplan"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; else echo "signoff: all passed"; fi
 
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh

@@ -25,8 +25,11 @@ def main():
         return 1
     text = text[:header.start(1)] + ",\n    ".join(kept) + text[header.end(1):]
     for port in args.ports:
-        text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?){re.escape(port)}\s*;",
-                              rf"\1wire\2{port};", text, count=1, flags=re.M)
+        # a netlist that also declares the port as a wire keeps that line alone
+        declared = re.search(rf"^\s*wire(\s+\[[^\]]+\])?\s+{re.escape(port)}\s*;", text, re.M)
+        replacement = "" if declared else rf"\1wire\2{port};"
+        text, count = re.subn(rf"^(\s*)output(\s+(?:\[[^\]]+\]\s*)?){re.escape(port)}\s*;\n?",
+                              replacement + ("" if declared else "\n"), text, count=1, flags=re.M)
         if count != 1:
             print(f"remove_ports: no output declaration of {port}")
             return 1

@@ -66,3 +66,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      -
      - 9,446
      - 60,792
+   * - :doc:`place-4`
+     - see record
+     - detailed placement, equivalence
+     - -24.7
+     - -255.1
+     -
+     -
+     -
+     - 9,149
+     - 60,339

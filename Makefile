@@ -260,12 +260,12 @@ bench:
 	bash tb/run.sh
 
 scan-check: $(BUILD)/scan_stitch.odb
-	bash scripts/scan_shift.sh $(BUILD)/scan_stitch.v
-	bash scripts/scan_shift.sh --expect-fail $(BUILD)/scan_stitch.v
+	bash scripts/scan_shift.sh --report $(BUILD)/reports/scan_chains.rpt $(BUILD)/scan_stitch.v
+	bash scripts/scan_shift.sh --expect-fail --report $(BUILD)/reports/scan_chains.rpt --from $(BUILD)/scan_stitch.v
 
 # sign-off groups that need no layout, and the early run on the placed design
 signoff-function:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 signoff-early: $(BUILD)/detail_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/placed.def --out build/signoff/early

@@ -4,18 +4,20 @@ cd "$(dirname "$0")/.."
 
 usage() {
   echo "usage: $0 [--report FILE] [--seed N] [NETLIST]"
-  echo "       $0 --expect-fail [--report FILE] [NETLIST]"
+  echo "       $0 --expect-fail [--report FILE] [--from NETLIST] [BROKEN_NETLIST]"
 }
 
 expect_fail=0
 report=build/flow/reports/scan_chains.rpt
 seed=1
 netlist=
+source=build/flow/scan_stitch.v
 while [ $# -gt 0 ]; do
   case $1 in
     --expect-fail) expect_fail=1 ;;
     --report) report=$2; shift ;;
     --seed) seed=$2; shift ;;
+    --from) source=$2; shift ;;
     -h|--help) usage; exit 0 ;;
     -*) usage >&2; exit 2 ;;
     *) netlist=$1 ;;
@@ -144,7 +146,7 @@ broken=()
 if [ -n "$netlist" ]; then
   broken=("$netlist")
 else
-  cp build/flow/scan_stitch.v "$build/stitched.v"
+  cp "$source" "$build/stitched.v"
   for mode in swap cut; do
     if ! python3 scripts/scan_break.py --mode "$mode" "$build/stitched.v" "$build/broken_$mode.v"; then
       echo "scan_shift: could not make the broken copy ($mode)"

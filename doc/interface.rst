@@ -185,7 +185,7 @@ Errors
 Abort
 -----
 
-An abort ends the stage at once. Lanes, ring buffers and output buffers are emptied, ``par_ready``, ``dsc_ready`` and ``chd_valid`` go low, BUSY clears and DONE is not set. Beats offered after an abort are not taken, and a beat of the aborted stage that was on the child port is withdrawn. Software clearing ENABLE while BUSY aborts the stage. ``par_ready``, ``dsc_ready`` and ``chd_valid`` are low no later than 6 ``core_clk`` cycles after the ``fab_clk`` edge that ends the data phase of the write.
+An abort ends the stage at once. Lanes, ring buffers and output buffers are emptied, ``par_ready``, ``dsc_ready`` and ``chd_valid`` go low, BUSY clears and DONE is not set. Beats offered after an abort are not taken, and a beat of the aborted stage that was on the child port is withdrawn. Software clearing ENABLE while BUSY aborts the stage. ``par_ready``, ``dsc_ready`` and ``chd_valid`` are low no later than 6 ``core_clk`` cycles after the ``fab_clk`` edge that ends the data phase of the write. A write of 0 to ENABLE followed at once by a write of 1 aborts the stage and starts a new one, whose ports open only after those of the aborted stage have closed.
 
 Registers
 ---------

@@ -325,6 +325,13 @@ def case_stall(rng, lanes):
             WINDOW_ERROR | STALL_ERROR)
 
 
+def case_short(rng, lanes):
+    stage = ordinary_stage(rng, (400, 600), (10, 40), 16, 8)
+    beams = random_beams(rng, stage, 3 * lanes)
+    fit_window(stage, beams)
+    return stage, close(beams), make_windows(rng, len(beams), stage["p"]), 0
+
+
 def case_partial(rng, lanes, last_group):
     stage = ordinary_stage(rng, (900, 1200), (50, 150), 64, 512)
     count = 2 * lanes + last_group
@@ -434,6 +441,10 @@ CASES = [
      "format holds them and no check refuses them) at R0 = 300.5 and |d| near "
      "100, so one parent of each of those beams has a negative radicand and "
      "range zero for its first 72 or 74 samples, and NEGATIVE_RADICAND is set."),
+    ("short", case_short,
+     "Three groups of short beams (N = 16), so that a lane held by a full "
+     "output buffer has issued all of its beam, for runs in which descriptors "
+     "reach lanes that back-pressure holds."),
 ]
 
 

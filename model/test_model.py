@@ -13,7 +13,7 @@ import gen_cases
 
 CASES = MODEL.parent / "tests" / "cases"
 NAMES = ["workload", "basic", "drift", "mirror", "refused", "badwindow", "stall",
-         "partial1", "partial3", "geometry", "starved", "negative"]
+         "partial1", "partial3", "geometry", "starved", "negative", "short"]
 RANGE_TOP = (1 << model.RANGE_BITS) - 1
 RADICAND_TOP = (1 << model.RADICAND_BITS) - 1
 

@@ -34,8 +34,9 @@ module ffbp_tb;
   localparam logic [2:0] WORD = 3'b010;
 
   typedef enum int {PAR_ALWAYS, PAR_RANDOM, PAR_STARVED} parent_mode_t;
-  typedef enum int {DSC_ALWAYS, DSC_RANDOM} descriptor_mode_t;
-  typedef enum int {CHD_HIGH, CHD_RANDOM, CHD_ALTERNATE, CHD_BURST} child_mode_t;
+  typedef enum int {DSC_ALWAYS, DSC_RANDOM, DSC_SPACED} descriptor_mode_t;
+  typedef enum int {CHD_HIGH, CHD_RANDOM, CHD_ALTERNATE, CHD_BURST, CHD_HELD} child_mode_t;
+  typedef enum int {STAGE_FINISH, STAGE_ABORT, STAGE_RESTART, STAGE_HELD} stage_kind_t;
 
   logic core_clk = 1'b0;
   logic fab_clk = 1'b0;
@@ -314,9 +315,20 @@ module ffbp_tb;
 
   int parent_sent = 0;
   int parent_total = 0;
+  int parent_limit = 0;
   int parent_gap = 0;
   int descriptor_sent = 0;
   int descriptor_total = 0;
+  int descriptor_limit = 0;
+  int descriptor_spacing = 200;
+  longint descriptor_cycle [0:MAX_BEAMS-1];
+  longint last_descriptor_cycle = 0;
+  longint first_ready_cycle = 0;
+  int refused_run = 0;
+  int watched_beat = -1;
+  int watched_refusals = 0;
+  bit hold_group = 1'b0;
+  logic [5:0] stage_status = '0;
   int child_burst = 0;
   bit parent_taken = 1'b0;
   bit descriptor_taken = 1'b0;
@@ -337,9 +349,23 @@ module ffbp_tb;
     parent_total = case_parent_beats > 0 ? case_parent_beats : 1;
     if (case_parent_beats == 0)
       parent_mem[0] = '0;
+    parent_limit = parent_total;
     parent_gap = 0;
     descriptor_sent = 0;
     descriptor_total = case_beams;
+    descriptor_limit = descriptor_total;
+    last_descriptor_cycle = core_cycle - descriptor_spacing;
+    first_ready_cycle = 0;
+    refused_run = 0;
+    watched_beat = -1;
+    watched_refusals = 0;
+
+    // the held-group stage stops short of the second group's last
+    // descriptor and first parent beat
+    if (hold_group) begin
+      descriptor_limit = 2 * lanes - 1;
+      parent_limit = lanes * int'(case_p) / 4;
+    end
     for (int d = 0; d < MAX_BEAMS; d++)
       child_next[d] = 0;
     child_count = 0;
@@ -348,6 +374,7 @@ module ffbp_tb;
     last_child_cycle = 0;
     check_children = case_child_beats > 0;
     child_expect_on = 1'b1;
+    stage_status = case_status;
     withdraw_ok = case_status[STALL_ERROR];
     par_valid = 1'b0;
     dsc_valid = 1'b0;
@@ -358,21 +385,30 @@ module ffbp_tb;
     if (dsc_valid && !descriptor_taken)
       return;
     dsc_valid = 1'b0;
-    if (!feed_on || descriptor_sent >= descriptor_total)
+    if (!feed_on || descriptor_sent >= descriptor_limit)
       return;
     if (descriptor_mode == DSC_RANDOM && !chance(random_descriptor, descriptor_percent))
+      return;
+    if (descriptor_mode == DSC_SPACED && core_cycle < last_descriptor_cycle + descriptor_spacing)
       return;
     dsc_valid = 1'b1;
     dsc_data = descriptor_mem[descriptor_sent];
   endfunction
 
   function automatic void drive_parent();
+    int group_end;
     if (parent_taken && parent_mode == PAR_STARVED)
       parent_gap = 6 + int'(next_random(random_parent) % 16);
     if (par_valid && !parent_taken)
       return;
     par_valid = 1'b0;
-    if (!feed_on || parent_sent >= parent_total)
+    if (!feed_on || parent_sent >= parent_limit)
+      return;
+
+    // With spaced descriptors a beat waits until its group is known, because
+    // a refused beat would soon count as a stall.
+    group_end = (parent_sent / (lanes * int'(case_p) / 4) + 1) * lanes;
+    if (descriptor_mode == DSC_SPACED && descriptor_sent < group_end && descriptor_sent < descriptor_total)
       return;
     case (parent_mode)
       PAR_RANDOM: begin
@@ -407,6 +443,10 @@ module ffbp_tb;
           child_burst = child_burst - 1;
         end
       end
+      CHD_HELD:
+        // low until the second group is in, so that its descriptors reach
+        // lanes held by full output buffers
+        chd_ready = descriptor_sent >= 2 * lanes;
       default: ;
     endcase
   endfunction
@@ -526,13 +566,24 @@ module ffbp_tb;
     if (descriptor_taken) begin
       if (!first_low && !ports_may_open)
         fail($sformatf("descriptor %0d taken while the port must be closed", descriptor_sent));
+      if (descriptor_sent < MAX_BEAMS)
+        descriptor_cycle[descriptor_sent] = core_cycle;
+      last_descriptor_cycle = core_cycle;
       descriptor_sent = descriptor_sent + 1;
     end
+    if (par_ready === 1'b1 && first_ready_cycle == 0)
+      first_ready_cycle = core_cycle;
+    if (par_valid && par_ready === 1'b0)
+      refused_run = refused_run + 1;
     if (parent_taken) begin
       if (!first_low && !ports_may_open)
         fail($sformatf("parent beat %0d taken while the port must be closed", parent_sent));
+      if (parent_sent == watched_beat)
+        watched_refusals = refused_run;
       parent_sent = parent_sent + 1;
     end
+    if (!par_valid || parent_taken)
+      refused_run = 0;
     if (child_taken && !first_low) begin
       if (!child_expect_on)
         fail($sformatf("child beat for beam %0d with no stage running", chd_beam));
@@ -890,7 +941,7 @@ module ffbp_tb;
     logic [31:0] status;
     logic [5:0] expected;
     int beams_done;
-    expected = case_status & 6'b111100;
+    expected = stage_status & 6'b111100;
     if (!expected[CONFIG_ERROR] && !expected[STALL_ERROR])
       expected[DONE] = 1'b1;
 
@@ -904,7 +955,7 @@ module ffbp_tb;
       fail($sformatf("STATUS %h at the end of case %s, expected bits 5:0 to be %b", status, case_name, expected));
 
     // The stalled stage still offers its beats, which must not be taken.
-    if (case_status[STALL_ERROR]) begin
+    if (stage_status[STALL_ERROR]) begin
       ports_may_open = 1'b0;
       core_wait(100);
     end
@@ -959,6 +1010,76 @@ module ffbp_tb;
     $display("case %s aborted at %0.1f ns after %0d child beats", case_name, $realtime, child_count);
   endtask
 
+  // Clears and sets ENABLE in back-to-back writes while the first
+  // descriptors are still being taken, then feeds the new stage from its
+  // start. The old stage's ports are closed 6 ns after the edge that ends
+  // the first write, 3.3 ns after the pair returns.
+  task automatic restart_stage(input int delay);
+    wait (descriptor_sent >= 1);
+    core_wait(delay);
+    withdraw_ok = 1'b1;
+    ahb_clear();
+    ahb_add_write(REG_CTRL, 32'h0);
+    ahb_add_write(REG_CTRL, 32'h1);
+    ahb_go();
+    #3.3;
+    $display("case %s restarted at %0.1f ns after %0d descriptors", case_name, $realtime, descriptor_sent);
+    ports_may_open = 1'b0;
+    child_expect_on = 1'b0;
+    arm_stage();
+    ports_may_open = 1'b1;
+    settle_until = fab_cycle + 10;
+  endtask
+
+  // Leaves the second group without its last descriptor until its lanes
+  // wait on their samples, then offers the group's first parent beat and,
+  // some cycles later, the missing descriptor, so that the beat is refused
+  // for the given number of cycles. The delay from the closing descriptor to
+  // par_ready is measured on the first group. The descriptor is offered in
+  // a cycle with dsc_ready high, which alternates while the port is idle.
+  task automatic refuse_group(input int refusals);
+    int group_beats;
+    int latency;
+    int lead;
+    int refused;
+    group_beats = lanes * int'(case_p) / 4;
+    wait (parent_sent >= group_beats);
+    core_wait(200);
+
+    latency = int'(first_ready_cycle - descriptor_cycle[lanes - 1]);
+    lead = refusals + 1 - latency;
+    if (lead < 2)
+      fail($sformatf("par_ready follows the closing descriptor after %0d cycles, too late for a refusal of %0d",
+                     latency, refusals));
+
+    // limits change between the edge and the drivers
+    @(posedge core_clk);
+    #0.05;
+    if (dsc_ready !== lead[0]) begin
+      @(posedge core_clk);
+      #0.05;
+    end
+    watched_beat = group_beats;
+    parent_limit = parent_total;
+    repeat (lead - 1)
+      @(posedge core_clk);
+    #0.05;
+    descriptor_limit = descriptor_total;
+
+    for (int cycle = 0; cycle < 200 && parent_sent <= group_beats; cycle++)
+      @(posedge core_clk);
+    #0.05;
+    refused = parent_sent > group_beats ? watched_refusals : refused_run;
+    $display("case %s: parent beat %0d refused for %0d cycles", case_name, group_beats, refused);
+    if (refused != refusals)
+      fail($sformatf("the parent port refused the held beat for %0d cycles, the test needs %0d",
+                     refused, refusals));
+    if (refused >= 16) begin
+      stage_status[STALL_ERROR] = 1'b1;
+      withdraw_ok = 1'b1;
+    end
+  endtask
+
   task automatic start_case(input string name);
     load_case(name);
     set_deadline(2000.0, {"setting up case ", name});
@@ -992,7 +1113,8 @@ module ffbp_tb;
   child_mode_t plan_child [0:15];
   int plan_percent [0:15];
   bit plan_vary [0:15];
-  bit plan_abort [0:15];
+  stage_kind_t plan_kind [0:15];
+  int plan_value [0:15];
 
   function automatic void plan(string name, parent_mode_t parent, descriptor_mode_t descriptor,
                                child_mode_t child, int percent, bit vary);
@@ -1002,8 +1124,14 @@ module ffbp_tb;
     plan_child[plan_length] = child;
     plan_percent[plan_length] = percent;
     plan_vary[plan_length] = vary;
-    plan_abort[plan_length] = 1'b0;
+    plan_kind[plan_length] = STAGE_FINISH;
+    plan_value[plan_length] = 0;
     plan_length = plan_length + 1;
+  endfunction
+
+  function automatic void plan_last(stage_kind_t kind, int value);
+    plan_kind[plan_length - 1] = kind;
+    plan_value[plan_length - 1] = value;
   endfunction
 
   function automatic void plan_test(string name);
@@ -1023,6 +1151,7 @@ module ffbp_tb;
         plan("basic", PAR_ALWAYS, DSC_ALWAYS, CHD_ALTERNATE, 50, 1'b0);
         plan("workload", PAR_ALWAYS, DSC_ALWAYS, CHD_BURST, 50, 1'b0);
         plan("partial1", PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 25, 1'b0);
+        plan("short", PAR_ALWAYS, DSC_SPACED, CHD_HELD, 100, 1'b0);
       end
       "starved": begin
         plan("starved", PAR_STARVED, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
@@ -1038,7 +1167,15 @@ module ffbp_tb;
         plan("badwindow", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
         plan("stall", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
         plan("basic", PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 70, 1'b0);
-        plan_abort[plan_length - 1] = 1'b1;
+        plan_last(STAGE_ABORT, 0);
+        plan("basic", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+        plan_last(STAGE_HELD, 15);
+        plan("basic", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+        plan_last(STAGE_HELD, 16);
+        for (int delay = 0; delay < 8; delay++) begin
+          plan("basic", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+          plan_last(STAGE_RESTART, delay);
+        end
         plan("basic", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
       end
       "partial": begin
@@ -1375,11 +1512,23 @@ module ffbp_tb;
     if (plan_length > 0) begin
       for (int i = 0; i < plan_length; i++) begin
         set_traffic(plan_parent[i], plan_descriptor[i], plan_child[i], plan_percent[i], plan_vary[i]);
+        hold_group = plan_kind[i] == STAGE_HELD;
         start_case(plan_case[i]);
-        if (plan_abort[i])
-          abort_stage();
-        else
-          finish_stage();
+        hold_group = 1'b0;
+        case (plan_kind[i])
+          STAGE_ABORT:
+            abort_stage();
+          STAGE_RESTART: begin
+            restart_stage(plan_value[i]);
+            finish_stage();
+          end
+          STAGE_HELD: begin
+            refuse_group(plan_value[i]);
+            finish_stage();
+          end
+          default:
+            finish_stage();
+        endcase
       end
       if (test_name == "workload")
         print_figures();

@@ -73,3 +73,28 @@ set place(max_displacement) 10
 
 # report
 set report(path_count) 10
+
+# clock tree
+set clock_tree(wire_layer) M5
+set clock_tree(trunk_layers) M5-M6
+set clock_tree(trunk_buffer) BUFx16f_ASAP7_75t_L
+set clock_tree(trunk_step) 40.0
+set clock_tree(trunk_inset) 2.0
+set clock_tree(root_buffer) BUFx12f_ASAP7_75t_L
+set clock_tree(buffers) {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_tree(clock_only_cells) {CKINVDC*}
+set clock_tree(max_skew) 25
+set clock_tree(max_slew) 50
+set clock_tree(cluster_size) 24
+set clock_tree(macro_buffer) BUFx4f_ASAP7_75t_L
+set clock_tree(hold_margin) 15
+
+# route
+set route(adjustment) 0.25
+set route(congestion_iterations) 100
+set route(setup_limit) -20
+set route(fillers) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set route(time_limit) 5400
+
+# finish
+set finish(physical_cells) {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

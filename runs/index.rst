@@ -76,3 +76,23 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      -
      - 9,149
      - 60,339
+   * - :doc:`route-1` (place-3 netlist)
+     - bab675c
+     - routed, timing sign-off
+     - +28.0
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 9,649
+     - 63,137
+   * - :doc:`route-1`
+     - see record
+     - routed, GDS, views, whole sign-off
+     - +18.5
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 9,492
+     - 63,422

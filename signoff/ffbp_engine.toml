@@ -1,8 +1,13 @@
 include = "signoff/ffbp_engine.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
+synth = "$build/synth/synth.v"
+def = "$build/finish.def"
+gds = "$build/ffbp_engine.gds"
 
 [[mode]]
 name = "func"

@@ -276,7 +276,7 @@ SIGNOFF_JOBS ?= 4
 
 signoff: views
 	@failed=""; \
-	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 		|| failed="$$failed signoff"; \
 	bash scripts/scan_shift.sh --report $(BUILD)/reports/scan_chains.rpt $(BUILD)/finish.v || failed="$$failed scan_shift"; \
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/finish.def || failed="$$failed slvt_share"; \

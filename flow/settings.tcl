@@ -36,8 +36,8 @@ set grid(rail_width) 0.018
 set grid(m5) {0.12 0.072 5.4 0.3}
 set grid(m6) {0.288 0.096 5.4 0.513}
 set grid(m7) {0.544 0.544 21.6 2.0}
-set grid(m8) {1.6 1.6 21.6 4.0}
-set grid(m9) {1.6 1.6 21.6 6.0}
+set grid(m8) {1.6 1.6 10.8 4.0}
+set grid(m9) {1.6 1.6 10.8 6.0}
 set grid(macro_m7) {0.544 0.544 4.32 0.6}
 set grid(m6_m7_cut_pitch) 0.078
 set grid(m8_m9_cut_pitch) 0.114

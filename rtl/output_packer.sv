@@ -31,7 +31,7 @@ module output_packer #(
   // two-beat buffer of each lane, the beat behind the full ones filled in place
   logic [127:0] buffer_data [LANES][2];
   logic [15:0]  buffer_beam [LANES][2];
-  logic         buffer_last [LANES][2];
+  logic [LANES-1:0][1:0] buffer_last;
   logic         buffer_head [LANES];
   logic [1:0]   buffer_count [LANES];
   logic [1:0]   fill [LANES];

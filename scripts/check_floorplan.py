@@ -98,7 +98,8 @@ def read_def(path):
         }
     for statement in statements(section("NETS")):
         fields = statement.split()
-        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+        # connections only, not the points of the routed wires that follow them
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", re.split(r"\+\s*(?:ROUTED|FIXED|COVER)\b", statement)[0])
         design["nets"][fields[1]] = {
             "pins": [(inst, pin) for inst, pin in connections if not inst.lstrip("-").isdigit()],
             "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement)),
@@ -334,7 +335,8 @@ def check_scan(check, design, lefs, settings, required):
             if inst == "PIN":
                 found.append((inst, pin))
             elif direction(inst, pin) == "INPUT":
-                if components[inst]["master"].startswith(("BUF", "HB")) and depth < 8:
+                # repair may put buffers or inverter pairs into a scan link
+                if components[inst]["master"].startswith(("BUF", "HB", "INV", "CKINV")) and depth < 8:
                     found.extend(sinks(net_of.get((inst, "Y")), depth + 1))
                 else:
                     found.append((inst, pin))

@@ -47,8 +47,8 @@ reason = "status levels and the Gray-coded beam count enter the register domain 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "AHB-Lite burst and protection are ignored, SEQ and NONSEQ are taken alike, and no register has bits above 23"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "dsc_data[63]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite burst and protection are ignored, SEQ and NONSEQ are taken alike, no register has bits above 23, and descriptor bit 63 is reserved"
 
 # the clock and scan ports in functional mode have the same driver and load as the other ports
 [[timing.port]]
@@ -66,3 +66,8 @@ name = "scan_*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
+reason = "no register has bits above 23, and unused bits read 0"

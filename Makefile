@@ -235,6 +235,17 @@ $(FLOW_BAD)/%.result: tests/cases/flow_bad/%.tcl $(BUILD)/detail_place.odb FORCE
 	elif seen=$$(grep -m1 -E "$$expect" $$log); then echo "ok      $* refused: $$seen"; \
 	else echo "FAILED  $* failed without '$$expect', see $$log"; fi > $@
 
+# own checks on bad inputs: each must refuse
+.PHONY: check-own-bad
+
+check-own-bad: $(BUILD)/detail_place.odb
+	@! $(PYTHON) scripts/slvt_share.py tests/cases/slvt_bad.v || { echo "slvt_share passed a bad netlist"; exit 1; }
+	@! $(PYTHON) scripts/check_clock.py tests/cases/clock_bad_summary.rpt || { echo "check_clock passed a bad summary"; exit 1; }
+	@awk '/^#/ { print; next } { $$3 += 2700; print }' $(BUILD)/slice_sites.txt > $(BUILD)/slice_sites_shifted.txt
+	@! $(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites_shifted.txt --def $(BUILD)/placed.def \
+		|| { echo "slice_report passed sites ten rows off"; exit 1; }
+	@echo "slvt_share, check_clock and slice_report refused their bad inputs"
+
 # model, cases and benches
 .PHONY: model cases cases-check unit bench scan-check xcheck ci signoff-function signoff-early
 
@@ -283,6 +294,7 @@ signoff: views
 	$(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites.txt --def $(BUILD)/finish.def \
 		| tee $(BUILD)/reports/slices_routed.rpt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed slice_report"; \
 	bash scripts/xcheck_reset.sh top || failed="$$failed xcheck_reset"; \
+	$(PYTHON) scripts/check_clock.py $(BUILD)/reports/finish_summary.rpt || failed="$$failed check_clock"; \
 	$(call check_floorplan,$(BUILD)/finish.def) || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; else echo "signoff: all passed"; fi
 

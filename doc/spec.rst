@@ -170,10 +170,10 @@ Scan is full. Flip-flops are replaced by the kit's scan flip-flops after the flo
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 times as wide as high, set at RTL freeze from 54% starting utilization (cells and macros over the core), and it does not grow. The first synthesis counted 70,895 cells with four lanes and 54,438 with three, so LANES is 3, the count nearest the planned 52,000. With 8,350 um^2 of synthesized cells and 6 x 8.36 x 33.6 = 1,685 um^2 of macros, the core is (8,350 + 1,685) / 0.54 = 18,583 um^2, which gives 172.1 x 108.0 um once the height is snapped to whole rows (run place-4 in runs/). The outline of the frozen RTL is given in the README with the run that measured it.
+The outline is a rectangle 1.6 times as wide as high, set at RTL freeze from 54% starting utilization (cells and macros over the core), and it does not grow. The first synthesis counted 70,895 cells with four lanes and 54,438 with three, so LANES is 3, the count nearest the planned 52,000. With 8,327.5 um^2 of synthesized cells at RTL freeze and 6 x 8.36 x 33.6 = 1,685.4 um^2 of macros, the core is (8,327.5 + 1,685.4) / 0.54 = 18,542 um^2, which gives 172.152 x 107.73 um once the height is snapped to whole rows (run route-2 in runs/). This outline is now fixed in the flow's settings. The die adds a margin of 1.35 um on each side, 174.852 x 110.43 um.
 
 - A band about 6 um deep along the north edge holds the parent pin registers (256 data bits and valid) and the ``par_ready`` logic, under the 258 north pins, which are spread over the width of the lanes. The north input has 320 ps for buffer, wire and setup, so these registers sit at their pins.
-- Lane l occupies a column of (172.1 - 16.2) / 3, about 52 um, beside a west strip of 16.2 um. Its two macros stand in a stack on the column's west side below the north band: bank E on top, mirrored (MY) so that its pins face east, and bank O below it, turned (R180) so that its pins also face east. The stack is 2 x 33.6 = 67.2 um tall. The macros' read data pins lie at the ends of their pin edges that meet in the middle of the stack, and their write data and address pins within 19 um of that line, so all the lane's ring traffic gathers at the middle of the stack, where the bank select and the interpolator sit.
+- Lane l occupies a column of (172.15 - 16.2) / 3, about 52 um, beside a west strip of 16.2 um. Its two macros stand in a stack on the column's west side below the north band: bank E on top, mirrored (MY) so that its pins face east, and bank O below it, turned (R180) so that its pins also face east. The stack is 2 x 33.6 = 67.2 um tall. The macros' read data pins lie at the ends of their pin edges that meet in the middle of the stack, and their write data and address pins within 19 um of that line, so all the lane's ring traffic gathers at the middle of the stack, where the bank select and the interpolator sit.
 - The slice region, about 40 x 67 um, lies east of the stack. It holds the staging register beside the write data pins, the ring read and interpolator at the middle, and the range generator and square root above and below them beside the address pins. The phase multiply, rotator and pair accumulator continue below the stack in the same column.
 - A strip about 16 um wide along the west edge holds the AHB-Lite registers, the crossings, the descriptor sequencer and the reset and scan control, under the west pins.
 - A band along the south edge holds the output packer and the child pin registers.

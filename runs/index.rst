@@ -96,3 +96,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 9,492
      - 63,422
+   * - :doc:`route-2`
+     - e348bda
+     - routed, GDS, views, SIGNOFF PASS
+     - +18.7
+     - 0
+     - +13.0 (FF)
+     - 0
+     - 0
+     - 9,376
+     - 62,447

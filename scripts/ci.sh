@@ -34,6 +34,7 @@ step flow make ci-flow THREADS="$threads"
 step scan make scan-check THREADS="$threads"
 step floorplan-check-refuses-bad make check-floorplan-bad
 step flow-checks-refuse-bad make check-flow-bad THREADS="$threads"
+step own-checks-refuse-bad make check-own-bad THREADS="$threads"
 step signoff-early make signoff-early THREADS="$threads"
 step equivalence make equiv THREADS="$threads"
 

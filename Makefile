@@ -246,6 +246,11 @@ check-own-bad: $(BUILD)/detail_place.odb
 		|| { echo "slice_report passed sites ten rows off"; exit 1; }
 	@echo "slvt_share, check_clock and slice_report refused their bad inputs"
 
+.PHONY: check-assertion-bad
+
+check-assertion-bad:
+	bash scripts/check_assertion_bad.sh
+
 # model, cases and benches
 .PHONY: model cases cases-check unit bench scan-check xcheck ci signoff-function signoff-early
 

@@ -35,6 +35,7 @@ step scan make scan-check THREADS="$threads"
 step floorplan-check-refuses-bad make check-floorplan-bad
 step flow-checks-refuse-bad make check-flow-bad THREADS="$threads"
 step own-checks-refuse-bad make check-own-bad THREADS="$threads"
+step assertion-refuses-bad make check-assertion-bad
 step signoff-early make signoff-early THREADS="$threads"
 step equivalence make equiv THREADS="$threads"
 

@@ -187,6 +187,15 @@ Abort
 
 An abort ends the stage at once. Lanes, ring buffers and output buffers are emptied, ``par_ready``, ``dsc_ready`` and ``chd_valid`` go low, BUSY clears and DONE is not set. Beats offered after an abort are not taken, and a beat of the aborted stage that was on the child port is withdrawn. Software clearing ENABLE while BUSY aborts the stage. ``par_ready``, ``dsc_ready`` and ``chd_valid`` are low no later than 6 ``core_clk`` cycles after the ``fab_clk`` edge that ends the data phase of the write. A write of 0 to ENABLE followed at once by a write of 1 aborts the stage and starts a new one, whose ports open only after those of the aborted stage have closed.
 
+A parent beat or a descriptor that was offered when the stage ended stays on its port, as the valid/ready rules require, and beats carry no tag. A new stage would take it as its own first beat, and every later beat would then go to the wrong lane or parent. Before starting a stage after an abort or a core reset, software therefore flushes both ports:
+
+1. Stop the parent and descriptor sources, so that they start no new transfer.
+2. Write CTRL with FLUSH 1 and ENABLE 0. While FLUSH is 1, ENABLE is 0 and the core domain is out of reset, ``par_ready`` and ``dsc_ready`` are high, and every beat and descriptor offered is taken and discarded. STATUS.FLUSHING is 1 while this is so.
+3. Wait until STATUS.FLUSHING reads 1 and both sources report that they hold nothing.
+4. Write CTRL with FLUSH 0 and ENABLE 1 in one write, or with FLUSH 0 first. Then start the sources for the new stage.
+
+An ENABLE of 1 ends the flush, so a rising edge of ENABLE never meets it. Both ports close within 6 ``core_clk`` cycles of the ``fab_clk`` edge that ends the data phase of the write, and they open for the new stage only after that. FLUSH has no effect while ENABLE is 1, and a stage that ended with DONE needs no flush.
+
 Registers
 ---------
 
@@ -203,16 +212,16 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - function
    * - 0x000
      - CTRL
-     - 0 ENABLE
+     - 0 ENABLE, 1 FLUSH
      - RW
      - 0
-     - a rising edge starts a stage, a falling edge while BUSY aborts it
+     - ENABLE: a rising edge starts a stage, a falling edge while BUSY aborts it. FLUSH: with ENABLE 0, parent beats and descriptors are taken and discarded (see Abort)
    * - 0x004
      - STATUS
-     - 0 BUSY, 1 DONE, 2 CONFIG_ERROR, 3 WINDOW_ERROR, 4 STALL_ERROR, 5 NEGATIVE_RADICAND, 8 WRITE_IGNORED
+     - 0 BUSY, 1 DONE, 2 CONFIG_ERROR, 3 WINDOW_ERROR, 4 STALL_ERROR, 5 NEGATIVE_RADICAND, 6 FLUSHING, 8 WRITE_IGNORED
      - RO, bit 8 W1C
      - 0
-     - bits 0 to 5 come from the core domain and are cleared at the start of each stage
+     - bits 0 to 6 come from the core domain. Bits 1 to 5 are cleared at the start of each stage, and bit 6 follows the flush
    * - 0x008
      - R0
      - 21:0
@@ -280,7 +289,7 @@ The ERROR response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp`` hig
 Resets
 ------
 
-Both resets are synchronous, active low, and registered at their pins. A reset is applied by holding its pin low for at least 4 cycles of its clock. Only one transfer, the one at an edge where the reset pin is first sampled low, can still complete at a port. It is discarded.
+Both resets are synchronous, active low, and registered at their pins. A reset is applied by holding its pin low for at least 4 cycles of its clock. On the parent and descriptor ports, only the transfer at the edge where ``core_rst_n`` is first sampled low can still complete, and it is discarded.
 
 .. list-table::
    :header-rows: 1
@@ -296,12 +305,12 @@ Both resets are synchronous, active low, and registered at their pins. A reset i
      -
    * - ``fab_rst_n`` low
      - The falling ENABLE aborts a running stage, as in Abort, counted from the ``fab_clk`` edge after the one that first samples the pin low. BEAMS_DONE keeps the core's count.
-     - Every register returns to its reset value, except STATUS bits 0 to 5, which are the core's and keep their values. Address phases while the reset register is asserted are ignored and answered OKAY, with ``ahb_hrdata`` 0.
+     - Every register returns to its reset value, except STATUS bits 0 to 6, which are the core's and keep their values. Address phases at edges that sample the pin low are ignored and answered OKAY, with ``ahb_hrdata`` 0.
    * - ``fab_rst_n`` released
      -
-     - An address phase at the first ``fab_clk`` edge after the one that samples the pin high is taken.
+     - An address phase at the first ``fab_clk`` edge that samples the pin high is taken.
 
-When ENABLE rises while the core domain is in reset, the engine does not start, except that a rise that reaches the core in the last 2 ``core_clk`` cycles of the reset can be taken after the release, because of the synchronizer's delay. An address phase taken at the edge that first samples ``fab_rst_n`` low completes, and whether its write takes effect is free.
+When ENABLE rises while the core domain is in reset, the engine does not start, except that a rise that reaches the core in the last 2 ``core_clk`` cycles of the reset can be taken after the release, because of the synchronizer's delay. An address phase at the edge that first samples ``fab_rst_n`` low is ignored. A write whose address phase was taken at the edge before completes, and whether it takes effect is free.
 
 Outcomes where requests meet
 ----------------------------

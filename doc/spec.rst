@@ -111,7 +111,7 @@ Descriptor i goes to lane i mod LANES. A lane holds its running beam and one mor
 
 From issue to pair sum a sample takes about 36 cycles. The widest carry chains are the radicand sum and the square root's remainder (about 30 bits), and no stage holds more than one of them.
 
-A lane holds all its pipeline registers for a cycle when the sample entering its read stage is not yet present in the ring, or when its output buffer has no room for the samples in flight. Both conditions are evaluated one stage early and registered. The hold drives the enables of the lane's clock gates. Ring writes go on while a lane holds.
+A lane holds all its pipeline registers for a cycle when the sample entering its read stage is not yet present in the ring, or when its output buffer has no room for the samples in flight. Both conditions are evaluated one stage early and registered. While the lane holds, the present condition is evaluated again on the sample that waits at the read stage itself, so the hold is released only by that sample's own data, whatever the stage behind it holds. The hold drives the enables of the lane's clock gates. Ring writes go on while a lane holds.
 
 Ring buffer
 -----------
@@ -120,11 +120,11 @@ Each lane has two ``fakeregfile_128x64`` macros (128 words of 64 bits, one read 
 
 The loader keeps two counts for each lane and side. The accepted count advances when a beat is captured at the pin, and the written count advances after the beat's second write. The lane keeps the beam base (the count at which its current parent window starts) and n_oldest (the index at its read stage, held at 0 until the beam's first read). The rules are:
 
-- present: sample n is present when base + n + 1 < written. The check is made in the last square-root stage against a registered threshold, so that the registered hold stops the edge at which the macro would read.
-- admission: a beat for a lane and side is accepted only when accepted + 8 <= base + n_oldest + 256. No sample of the beat can then land on a slot that is still needed, even when beats for one lane and side follow each other closely.
+- present: sample n is present when base + n + 1 < written, where base is that of the sample's own beam, carried with the beam from the issue stage. The check is made in the last square-root stage against a registered threshold, so that the registered hold stops the edge at which the macro would read. A sample whose pair n, n + 1 lies outside the window (n < 0 or n > P - 2) reads as zero and never waits, because in a beam's last group its data never arrives.
+- admission: a beat for a lane and side is accepted only when accepted + 8 <= base + n_oldest + 256, with n_oldest limited to 0 to P. An index beyond the window counts as P, the start of the next beam's window, so a beat of the next beam never lands on that beam's unread first samples. No sample of the beat can land on a slot that is still needed, even when beats for one lane and side follow each other closely.
 - tail release: when a beam's last child sample passes the read stage, the lane's windows of both sides move to base + P. The unread end of every parent window is then accepted and dropped whether or not another beam follows.
 
-A read and a write of one macro address in the same cycle give undefined read data. The admission and present rules keep them apart, and an assertion in the lane checks it. The macro's read data holds while its read enable is low.
+A read and a write of one macro address in the same cycle give undefined read data. The admission and present rules keep them apart. Assertions in the lane check that no read meets a write, that both samples of every read have been written, and that no sample at or beyond the read count plus 256 has been written or is being written on that side. The macro's read data holds while its read enable is low.
 
 A lane whose first needed index at k = 0 lies outside 0 to 15 sets WINDOW_ERROR and continues. When every lane with a beam holds on a missing sample while the parent port refuses an offered beat for 16 consecutive cycles, with no ring write in flight, nothing can move again. The loader then aborts the stage and sets STALL_ERROR.
 
@@ -148,20 +148,20 @@ Clocks, resets and test
    * - signal
      - direction
      - scheme
-   * - CTRL.ENABLE
+   * - CTRL.ENABLE, CTRL.FLUSH
      - fab to core
-     - two-flop synchronizer
+     - two-flop synchronizer on each
    * - stage registers R0 to SCALE
      - fab to core
      - held data, copied at the synchronized rising edge of ENABLE; writes are refused while ENABLE is 1
-   * - STATUS bits 0 to 5
+   * - STATUS bits 0 to 6
      - core to fab
      - two-flop synchronizer on each level
    * - BEAMS_DONE
      - core to fab
      - Gray-coded count, two-flop synchronizer on each bit
 
-Both resets are synchronous, active low and registered at the pin. The register domain uses the pin register directly, so an AHB transfer in the first cycle after reset is taken. The core domain distributes its reset through a short pipelined tree, and ``par_ready`` and ``dsc_ready`` stay low until the last stage of the tree has released. Only control registers are reset. A core reset ends the stage, and the engine starts again only at the next rising edge of ENABLE. A register reset returns the registers to their defaults, and the falling ENABLE aborts the stage.
+Both resets are synchronous, active low and registered at the pin. The AHB address-phase registers are reset by the pin itself and the rest of the register domain by the pin register, so an address phase at the first ``fab_clk`` edge that samples the pin high is taken, and one at an edge that samples it low is not. The core domain distributes its reset through a short pipelined tree, and ``par_ready`` and ``dsc_ready`` stay low until the last stage of the tree has released. Only control registers are reset. A core reset ends the stage, and the engine starts again only at the next rising edge of ENABLE. A register reset returns the registers to their defaults, and the falling ENABLE aborts the stage.
 
 Clock gates are the kit's integrated clock gates behind the wrapper ``clock_gate``, with the test enable on ``scan_en``. Each lane unit has its own gate, enabled by the lane's registered hold.
 

@@ -22,6 +22,7 @@ module ahb_regs #(
   output logic [31:0] ahb_hrdata,
 
   output logic        enable,
+  output logic        flush,
   output logic [21:0] r0,
   output logic [13:0] n,
   output logic [13:0] p,
@@ -29,7 +30,7 @@ module ahb_regs #(
   output logic [22:0] d_b,
   output logic [23:0] scale,
 
-  input  logic [5:0]  core_status,
+  input  logic [6:0]  core_status,
   input  logic [15:0] core_beams_done_gray
 );
 
@@ -46,6 +47,7 @@ module ahb_regs #(
   localparam int REGISTERS = 10;
 
   logic                 rst;
+  logic                 rst_pin;
   logic [REGISTERS-1:0] decode;
   logic                 taken;
   logic                 legal;
@@ -55,16 +57,19 @@ module ahb_regs #(
   logic                 response_error;
   logic                 stage_write;
   logic                 write_ignored;
-  logic [5:0]           status_sync;
+  logic [6:0]           status_sync;
   logic [15:0]          beams_gray_sync;
   logic [15:0]          beams_binary;
   logic [15:0]          beams_done;
   logic [31:0]          register_word [REGISTERS];
 
-  // The pin register is the domain reset itself, with no tree behind it,
-  // so that an address phase at the first edge after release is taken.
+  // The address phase is reset by the pin itself, so that an address phase
+  // at the first edge that samples the pin high is taken. Everything else
+  // uses the pin register, with no tree behind it.
+  assign rst_pin = ~fab_rst_n;
+
   always_ff @(posedge fab_clk) begin
-    rst <= ~fab_rst_n;
+    rst <= rst_pin;
   end
 
   // address phase
@@ -78,7 +83,7 @@ module ahb_regs #(
   assign legal = (|decode) & (ahb_haddr[1:0] == 2'b00) & (ahb_hsize == 3'b010);
 
   always_ff @(posedge fab_clk) begin
-    if (rst) begin
+    if (rst_pin) begin
       read_select <= '0;
       write_select <= '0;
       response_wait <= 1'b0;
@@ -89,10 +94,10 @@ module ahb_regs #(
     end
   end
 
-  // An ERROR whose first cycle is already on the bus when the reset register
+  // An ERROR whose first cycle is already on the bus when the reset
   // asserts still gets its second cycle, so the master never sees it cut short.
   always_ff @(posedge fab_clk) begin
-    if (rst) begin
+    if (rst_pin) begin
       response_error <= response_wait;
     end else begin
       response_error <= response_wait | (taken & ~legal);
@@ -108,10 +113,12 @@ module ahb_regs #(
   always_ff @(posedge fab_clk) begin
     if (rst) begin
       enable <= 1'b0;
+      flush <= 1'b0;
       write_ignored <= 1'b0;
     end else begin
       if (write_select[CTRL]) begin
         enable <= ahb_hwdata[0];
+        flush <= ahb_hwdata[1];
       end
       if (stage_write & enable) begin
         write_ignored <= 1'b1;
@@ -152,7 +159,7 @@ module ahb_regs #(
   end
 
   // core status and beam count crossings
-  for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_status_sync
+  for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_status_sync
     sync_bit u_sync (
       .clk (fab_clk),
       .d   (core_status[bit_index]),
@@ -179,8 +186,8 @@ module ahb_regs #(
   end
 
   // read mux
-  assign register_word[CTRL] = {31'd0, enable};
-  assign register_word[STATUS] = {23'd0, write_ignored, 2'd0, status_sync};
+  assign register_word[CTRL] = {30'd0, flush, enable};
+  assign register_word[STATUS] = {23'd0, write_ignored, 1'd0, status_sync};
   assign register_word[STAGE_R0] = {10'd0, r0};
   assign register_word[STAGE_N] = {18'd0, n};
   assign register_word[STAGE_P] = {18'd0, p};
@@ -199,7 +206,7 @@ module ahb_regs #(
 
   // the interconnect must hold hready low during the first ERROR cycle
   a_error_stalls_bus: assert property (
-    @(posedge fab_clk) disable iff (rst) response_wait |-> ~ahb_hready
+    @(posedge fab_clk) disable iff (rst_pin) response_wait |-> ~ahb_hready
   );
 
 endmodule

@@ -6,6 +6,7 @@ module descriptor_sequencer #(
   input  logic                    port_open,
 
   input  logic                    enable_async,
+  input  logic                    flush_async,
   input  logic [21:0]             stage_r0,
   input  logic [13:0]             stage_n,
   input  logic [13:0]             stage_p,
@@ -49,7 +50,8 @@ module descriptor_sequencer #(
 
   output logic                    running,
   output logic                    clear,
-  output logic [5:0]              status,
+  output logic                    draining,
+  output logic [6:0]              status,
   output logic [15:0]             beams_done_gray
 );
 
@@ -87,6 +89,15 @@ module descriptor_sequencer #(
 
   assign rise = enable_sync && !enable_previous;
   assign fall = !enable_sync && enable_previous;
+
+  // flush crossing
+  logic flush_sync;
+
+  sync_bit u_flush_sync (
+    .clk(clk),
+    .d  (flush_async),
+    .q  (flush_sync)
+  );
 
   // stage control
   state_t      state;
@@ -131,6 +142,19 @@ module descriptor_sequencer #(
     end else begin
       running <= !restart && !finish && (state == RUN || (state == CHECK && step == 4'd8 && stage_ok));
       clear <= restart;
+    end
+  end
+
+  // port flush
+  logic drain_next;
+
+  assign drain_next = port_open && flush_sync && !enable_sync && state == IDLE;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+    end else begin
+      draining <= drain_next;
     end
   end
 
@@ -423,8 +447,9 @@ module descriptor_sequencer #(
     if (rst) begin
       dsc_ready <= 1'b0;
     end else begin
-      dsc_ready <= port_open && running && !restart && !finish && !end_taken && !dsc_ready && !dsc_taken
-                   && lane_free && fifo_count != 2'd2 && !group_full;
+      dsc_ready <= (port_open && running && !restart && !finish && !end_taken && !dsc_ready && !dsc_taken
+                    && lane_free && fifo_count != 2'd2 && !group_full)
+                   || drain_next;
     end
   end
 
@@ -486,6 +511,6 @@ module descriptor_sequencer #(
     end
   end
 
-  assign status = {flags, running};
+  assign status = {draining, flags, running};
 
 endmodule

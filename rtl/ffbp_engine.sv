@@ -63,13 +63,14 @@ module ffbp_engine #(
 
   // register slave
   logic        stage_enable;
+  logic        stage_flush;
   logic [21:0] stage_r0;
   logic [13:0] stage_n;
   logic [13:0] stage_p;
   logic [22:0] stage_d_a;
   logic [22:0] stage_d_b;
   logic [23:0] stage_scale;
-  logic [5:0]  core_status;
+  logic [6:0]  core_status;
   logic [15:0] beams_done_gray;
 
   ahb_regs #(
@@ -90,6 +91,7 @@ module ffbp_engine #(
     .ahb_hresp           (ahb_hresp),
     .ahb_hrdata          (ahb_hrdata),
     .enable              (stage_enable),
+    .flush               (stage_flush),
     .r0                  (stage_r0),
     .n                   (stage_n),
     .p                   (stage_p),
@@ -129,6 +131,7 @@ module ffbp_engine #(
   logic             beam_sent;
   logic             running;
   logic             clear;
+  logic             draining;
 
   descriptor_sequencer #(
     .LANES(LANES)
@@ -137,6 +140,7 @@ module ffbp_engine #(
     .rst             (core_rst[LEAF_SEQUENCER]),
     .port_open       (port_open),
     .enable_async    (stage_enable),
+    .flush_async     (stage_flush),
     .stage_r0        (stage_r0),
     .stage_n         (stage_n),
     .stage_p         (stage_p),
@@ -172,6 +176,7 @@ module ffbp_engine #(
     .beam_sent       (beam_sent),
     .running         (running),
     .clear           (clear),
+    .draining        (draining),
     .status          (core_status),
     .beams_done_gray (beams_done_gray)
   );
@@ -194,6 +199,7 @@ module ffbp_engine #(
     .clear          (clear),
     .port_open      (port_open),
     .running        (running),
+    .draining       (draining),
     .par_valid      (par_valid),
     .par_data       (par_data),
     .par_ready      (par_ready),

@@ -627,6 +627,18 @@ module lane (
     !(read_even && write_enable && read_address_even == write_address));
   read_odd_not_written : assert property (@(posedge clk) disable iff (flush !== 1'b0)
     !(read_odd && write_enable && read_address_odd == write_address));
+  // A second write on the read side means half of a beat is already in the
+  // ring beyond the written count.
+  logic [15:0] written_high;
+  logic [15:0] read_room;
+
+  assign written_high = written_read + ((write_enable && write_address[0] && write_address[6] == stage_side[READ]) ? 16'd8 : 16'd0);
+  assign read_room = rd_count + 16'd256 - written_high;
+
+  read_after_write : assert property (@(posedge clk) disable iff (flush !== 1'b0)
+    read_pass && !rd_zero |-> $signed(written_read - rd_count) >= 16'sd2);
+  read_not_overwritten : assert property (@(posedge clk) disable iff (flush !== 1'b0)
+    read_pass && !rd_zero |-> !read_room[15]);
   next_register_free : assert property (@(posedge clk) disable iff (flush !== 1'b0)
     beam_load |-> !next_valid);
   check_window_known : assert property (@(posedge clk) disable iff (flush !== 1'b0)

@@ -6,6 +6,7 @@ module window_loader #(
   input  logic                       clear,
   input  logic                       port_open,
   input  logic                       running,
+  input  logic                       draining,
 
   input  logic                       par_valid,
   input  logic [255:0]               par_data,
@@ -42,6 +43,7 @@ module window_loader #(
   logic         pin_valid;
   logic [255:0] pin_data;
   logic         ready_q;
+  logic         discard;
   logic         accept;
 
   always_ff @(posedge clk) begin
@@ -53,7 +55,7 @@ module window_loader #(
     if (flush) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= par_ready;
+      ready_q <= par_ready && !discard;
     end
   end
 
@@ -270,11 +272,14 @@ module window_loader #(
   assign first_ok = first_valid && space[first_lane][first_side];
   assign next_ok = next_valid && space[next_lane][next_side] && next_lane != first_lane;
 
+  // A beat taken while draining is dropped at the pin register.
   always_ff @(posedge clk) begin
     if (flush) begin
       par_ready <= 1'b0;
+      discard <= 1'b0;
     end else begin
-      par_ready <= port_open && running && first_ok && (!par_ready || next_ok);
+      par_ready <= (port_open && running && first_ok && (!par_ready || next_ok)) || draining;
+      discard <= draining;
     end
   end
 

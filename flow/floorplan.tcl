@@ -69,8 +69,7 @@ foreach inst [macros] {
   }
   set height [microns [[$inst getMaster] getHeight]]
 
-  # x on the common grid of sites and M3 and M5 tracks (432 nm); y on the M4 tracks (48 nm), where
-  # the turned bank needs 24 nm more to bring its pins onto them too
+  # x on the common grid of sites and M3 and M5 tracks (432 nm); y on the M4 tracks (48 nm)
   set x [expr {$lane_x0 + $lane * $lane_width + $halo}]
   set x [expr {ceil($x / 0.432) * 0.432}]
   set top [expr {$core_y1 - $floorplan(north_band)}]
@@ -78,7 +77,7 @@ foreach inst [macros] {
   if {$bank eq "even"} {
     place_macro -macro_name [$inst getName] -location [list $x $y_even] -orientation MY -exact
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$y_even - $height - 0.024}]] \
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$y_even - $height - $floorplan(stack_gap)}]] \
       -orientation R180 -exact
   }
   $inst setPlacementStatus FIRM

@@ -19,6 +19,8 @@ set floorplan(core_margin) 1.35
 set floorplan(north_band) 6.0
 set floorplan(west_strip) 16.2
 set floorplan(macro_halo) 1.5
+# stack gap: 24 nm puts the turned bank's pins on the M4 tracks, four tracks more keep the facing VSS pins apart
+set floorplan(stack_gap) 0.216
 set floorplan(tap_distance) 25
 set floorplan(min_row_width) 14.0
 

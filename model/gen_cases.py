@@ -390,6 +390,57 @@ def case_negative(rng, lanes):
     return stage, close(beams), make_windows(rng, lanes, stage["p"]), NEGATIVE_RADICAND
 
 
+def case_stallheld(rng, lanes):
+    stage = ordinary_stage(rng, (900, 1100), (20, 40), 272, 320)
+    count = 2 * lanes + 1
+    firsts = random_firsts(rng, count)
+    firsts[1] = (300, firsts[1][1])
+    beams = random_beams(rng, stage, count, firsts)
+    return (stage, close(beams), make_windows(rng, count, stage["p"]),
+            WINDOW_ERROR | STALL_ERROR)
+
+
+def distinct_windows(rng, count, window_samples):
+    words = rng.sample(range(1 << 32), count * 2 * window_samples)
+    samples = [model.unpack_sample(word) for word in words]
+    return [tuple(samples[(2 * i + side) * window_samples:(2 * i + side + 1) * window_samples]
+                  for side in range(2))
+            for i in range(count)]
+
+
+def follows_child(stage, beam):
+    """True when both parent indices advance by exactly one per child sample."""
+    for side, start in ((0, beam["window_a"]), (1, beam["window_b"])):
+        indices = [model.parent_index(value, start)[0]
+                   for value in parent_ranges(stage, beam["cosine"], side)]
+        if indices != list(range(indices[0], indices[0] + stage["n"])):
+            return False
+    return True
+
+
+def case_ringedge(rng, lanes):
+    stage = {"r0": raw(2000.5), "d_a": -raw(1.5), "d_b": raw(2),
+             "n": 1024, "p": 1024, "scale": rng.randrange(1 << model.SCALE_BITS)}
+    assert not model.stage_errors(stage)
+    count = 2 * lanes
+    numbers = beam_numbers(rng, count)
+    beams = []
+    for i in range(count):
+        first = 15 if i < lanes else 0
+        cosine = rng.randint(-ONE // 8, ONE // 8)
+        beams.append(make_beam(stage, cosine, numbers[i], first, first))
+        assert follows_child(stage, beams[-1])
+    return stage, close(beams), distinct_windows(rng, count, stage["p"]), 0
+
+
+def case_holdorder(rng, lanes):
+    stage = ordinary_stage(rng, (400, 600), (10, 40), 32, 64)
+    count = 2 * lanes
+    beams = random_beams(rng, stage, count, [(7, 0)] * count)
+    fit_window(stage, beams)
+    return stage, close(beams), distinct_windows(rng, count, stage["p"]), 0
+
+
 CASES = [
     ("workload", case_workload,
      "Sustained run of 4 beams a lane with N = 256, moderate offsets and random "
@@ -445,6 +496,20 @@ CASES = [
      "Three groups of short beams (N = 16), so that a lane held by a full "
      "output buffer has issued all of its beam, for runs in which descriptors "
      "reach lanes that back-pressure holds."),
+    ("stallheld", case_stallheld,
+     "The stall of case stall with two more groups queued, so that after the "
+     "abort a parent beat and a descriptor are still offered, for the port "
+     "flush."),
+    ("ringedge", case_ringedge,
+     "P = N = 1024 with parent indices that follow the child index, the first "
+     "group starting at index 15 and the second at index 0, and a different "
+     "parent sample everywhere, so that a beat of the next window admitted "
+     "past the end of a window overwrites samples that the next beam reads "
+     "first."),
+    ("holdorder", case_holdorder,
+     "Two groups in which child sample 0 reads parent index 7 of A and 0 of "
+     "B, so that the A contribution waits on beat 1 of A while the B "
+     "contribution behind it is present."),
 ]
 
 

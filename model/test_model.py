@@ -13,7 +13,8 @@ import gen_cases
 
 CASES = MODEL.parent / "tests" / "cases"
 NAMES = ["workload", "basic", "drift", "mirror", "refused", "badwindow", "stall",
-         "partial1", "partial3", "geometry", "starved", "negative", "short"]
+         "partial1", "partial3", "geometry", "starved", "negative", "short",
+         "stallheld", "ringedge", "holdorder"]
 RANGE_TOP = (1 << model.RANGE_BITS) - 1
 RADICAND_TOP = (1 << model.RADICAND_BITS) - 1
 
@@ -399,10 +400,10 @@ def test_case_agrees_with_model(cases, name):
 def test_case_follows_window_rules(cases, name):
     case = cases[name]
     stage = case["stage"]
-    if name not in ("geometry", "stall"):
+    if name not in ("geometry", "stall", "stallheld", "ringedge"):
         for beam in case["beams"]:
             assert gen_cases.reads_needed(stage, beam) <= stage["p"]
-    if name not in ("badwindow", "stall", "refused"):
+    if name not in ("badwindow", "stall", "stallheld", "refused"):
         for beam in case["beams"]:
             assert not model.window_error(stage, beam)
 
@@ -432,13 +433,37 @@ def test_drift_and_refused(cases):
     assert model.stage_errors(refused) == ["d_a drift over limit"]
 
 
-def test_stall_case_needs_sample_beyond_ring(cases):
-    case = cases["stall"]
+@pytest.mark.parametrize("name", ["stall", "stallheld"])
+def test_stall_case_needs_sample_beyond_ring(cases, name):
+    case = cases[name]
     stage = case["stage"]
     firsts = [model.first_index(stage, beam, side)
               for beam in case["beams"] for side in (0, 1)]
     assert max(firsts) >= gen_cases.RING_SAMPLES
     assert max(firsts) + 1 < stage["p"]
+
+
+def test_stallheld_queues_a_descriptor(cases):
+    lanes = cases["stallheld"]["lanes"]
+    assert len(cases["stallheld"]["beams"]) > 2 * lanes
+
+
+def test_ring_edge_case(cases):
+    case = cases["ringedge"]
+    stage, lanes = case["stage"], case["lanes"]
+    assert stage["n"] == stage["p"] == 1024
+    for index, beam in enumerate(case["beams"]):
+        assert gen_cases.follows_child(stage, beam)
+        first = 15 if index < lanes else 0
+        assert [model.first_index(stage, beam, side) for side in (0, 1)] == [first, first]
+    samples = [sample for pair in case["windows"] for window in pair for sample in window]
+    assert len(set(samples)) == len(samples)
+
+
+def test_hold_order_case(cases):
+    case = cases["holdorder"]
+    for beam in case["beams"]:
+        assert [model.first_index(case["stage"], beam, side) for side in (0, 1)] == [7, 0]
 
 
 def test_geometry_reaches_extremes(cases):

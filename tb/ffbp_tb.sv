@@ -25,6 +25,7 @@ module ffbp_tb;
   localparam int WINDOW_ERROR = 3;
   localparam int STALL_ERROR = 4;
   localparam int NEGATIVE_RADICAND = 5;
+  localparam int FLUSHING = 6;
   localparam int WRITE_IGNORED = 8;
 
   localparam logic [1:0] IDLE = 2'b00;
@@ -35,7 +36,8 @@ module ffbp_tb;
 
   typedef enum int {PAR_ALWAYS, PAR_RANDOM, PAR_STARVED} parent_mode_t;
   typedef enum int {DSC_ALWAYS, DSC_RANDOM, DSC_SPACED} descriptor_mode_t;
-  typedef enum int {CHD_HIGH, CHD_RANDOM, CHD_ALTERNATE, CHD_BURST, CHD_HELD} child_mode_t;
+  typedef enum int {CHD_HIGH, CHD_RANDOM, CHD_ALTERNATE, CHD_BURST, CHD_HELD, CHD_AFTER_VALID,
+                    CHD_STRETCH} child_mode_t;
   typedef enum int {STAGE_FINISH, STAGE_ABORT, STAGE_RESTART, STAGE_HELD} stage_kind_t;
 
   logic core_clk = 1'b0;
@@ -333,8 +335,27 @@ module ffbp_tb;
   bit parent_taken = 1'b0;
   bit descriptor_taken = 1'b0;
   bit child_taken = 1'b0;
+  bit child_valid_seen = 1'b0;
+  bit child_blocked = 1'b0;
+
+  // parent beats withheld, each for its own count of cycles
+  int pause_count = 0;
+  int pause_beat [0:7];
+  int pause_left [0:7];
+  int hold_pause = 0;
+
+  // port flush
+  bit keep_offers = 1'b0;
+  bit parent_stale = 1'b0;
+  bit descriptor_stale = 1'b0;
+  bit flush_open = 1'b0;
+  bit flush_expect_ready = 1'b0;
+  bit group_gate = 1'b0;
+  int flushed_parent = 0;
+  int flushed_descriptor = 0;
 
   int child_next [0:MAX_BEAMS-1];
+  int first_beam_parent = 0;
   int child_count = 0;
   int beams_completed = 0;
   longint first_child_cycle = 0;
@@ -376,8 +397,29 @@ module ffbp_tb;
     child_expect_on = 1'b1;
     stage_status = case_status;
     withdraw_ok = case_status[STALL_ERROR];
-    par_valid = 1'b0;
-    dsc_valid = 1'b0;
+
+    // a real source finishes the transfer it has started, so with
+    // keep_offers a beat or descriptor still offered goes out first
+    if (keep_offers) begin
+      parent_stale = par_valid;
+      descriptor_stale = dsc_valid;
+    end else begin
+      par_valid = 1'b0;
+      dsc_valid = 1'b0;
+    end
+
+    // beat 1 of A behind beat 0 of A and B, in the first group and again
+    // after a wait at the start of the second
+    pause_count = 0;
+    if (hold_pause > 0) begin
+      pause_beat[0] = 2 * lanes;
+      pause_left[0] = hold_pause;
+      pause_beat[1] = lanes * int'(case_p) / 4;
+      pause_left[1] = 200;
+      pause_beat[2] = pause_beat[1] + 2 * lanes;
+      pause_left[2] = hold_pause;
+      pause_count = 3;
+    end
     feed_on = 1'b1;
   endfunction
 
@@ -404,6 +446,11 @@ module ffbp_tb;
     par_valid = 1'b0;
     if (!feed_on || parent_sent >= parent_limit)
       return;
+    for (int i = 0; i < pause_count; i++)
+      if (pause_beat[i] == parent_sent && pause_left[i] > 0) begin
+        pause_left[i] = pause_left[i] - 1;
+        return;
+      end
 
     // With spaced descriptors a beat waits until its group is known, because
     // a refused beat would soon count as a stall.
@@ -447,8 +494,29 @@ module ffbp_tb;
         // low until the second group is in, so that its descriptors reach
         // lanes held by full output buffers
         chd_ready = descriptor_sent >= 2 * lanes;
+      CHD_AFTER_VALID: begin
+        // raised only after chd_valid was seen high at an edge, dropped
+        // after every transfer
+        if (child_taken)
+          chd_ready = 1'b0;
+        else if (!chd_ready && child_valid_seen && chance(random_child, child_percent))
+          chd_ready = 1'b1;
+      end
+      CHD_STRETCH: begin
+        if (child_burst == 0) begin
+          chd_ready = !chd_ready;
+          if (chd_ready)
+            child_burst = 1 + int'(next_random(random_child) % 16);
+          else
+            child_burst = 16 + int'(next_random(random_child) % 64);
+        end else begin
+          child_burst = child_burst - 1;
+        end
+      end
       default: ;
     endcase
+    if (child_blocked)
+      chd_ready = 1'b0;
   endfunction
 
   function automatic void redraw_rates();
@@ -521,6 +589,8 @@ module ffbp_tb;
     child_next[found] = child_next[found] + 1;
     if (child_next[found] == beats_per_beam)
       beams_completed = beams_completed + 1;
+    if (found == 0 && child_next[0] == beats_per_beam)
+      first_beam_parent = parent_sent;
     if (child_count == 0)
       first_child_cycle = core_cycle;
     last_child_cycle = core_cycle;
@@ -541,7 +611,9 @@ module ffbp_tb;
     if (reset_acting && (par_ready || dsc_ready || chd_valid))
       fail($sformatf("port open in core reset: par_ready %b dsc_ready %b chd_valid %b",
                      par_ready, dsc_ready, chd_valid));
-    if (stage_over) begin
+    if (stage_over && flush_expect_ready && (par_ready !== 1'b1 || dsc_ready !== 1'b1))
+      fail($sformatf("port closed while STATUS.FLUSHING is 1: par_ready %b dsc_ready %b", par_ready, dsc_ready));
+    if (stage_over && !flush_open) begin
       if (dsc_ready && !ports_may_open)
         fail("dsc_ready high while no stage runs");
       else if (dsc_ready && descriptor_sent >= case_beams)
@@ -550,6 +622,12 @@ module ffbp_tb;
         fail("par_ready high while no stage runs");
       else if (par_ready && parent_sent >= case_parent_beats)
         fail("par_ready high after the last parent beat of the stage");
+      else if (par_ready && group_gate && descriptor_sent < (case_beams < lanes ? case_beams : lanes)) begin
+        fail($sformatf("par_ready high with %0d descriptors of the first group taken", descriptor_sent));
+        group_gate = 1'b0;
+      end
+    end
+    if (stage_over) begin
       if (chd_valid && !ports_may_open)
         fail("chd_valid high while no stage runs");
       else if (chd_valid && check_children && child_count >= case_child_beats)
@@ -563,7 +641,12 @@ module ffbp_tb;
                      child_held[143:128], child_held[127:0], chd_valid, chd_beam, chd_data));
 
     // transfers
-    if (descriptor_taken) begin
+    if (descriptor_taken && (flush_open || descriptor_stale)) begin
+      if (!flush_open)
+        $display("leftover descriptor %h taken by the stage at %0.1f ns", dsc_data, $realtime);
+      flushed_descriptor = flushed_descriptor + 1;
+      descriptor_stale = 1'b0;
+    end else if (descriptor_taken) begin
       if (!first_low && !ports_may_open)
         fail($sformatf("descriptor %0d taken while the port must be closed", descriptor_sent));
       if (descriptor_sent < MAX_BEAMS)
@@ -575,7 +658,12 @@ module ffbp_tb;
       first_ready_cycle = core_cycle;
     if (par_valid && par_ready === 1'b0)
       refused_run = refused_run + 1;
-    if (parent_taken) begin
+    if (parent_taken && (flush_open || parent_stale)) begin
+      if (!flush_open)
+        $display("leftover parent beat %h taken by the stage at %0.1f ns", par_data, $realtime);
+      flushed_parent = flushed_parent + 1;
+      parent_stale = 1'b0;
+    end else if (parent_taken) begin
       if (!first_low && !ports_may_open)
         fail($sformatf("parent beat %0d taken while the port must be closed", parent_sent));
       if (parent_sent == watched_beat)
@@ -609,6 +697,7 @@ module ffbp_tb;
     parent_taken = par_valid && par_ready === 1'b1;
     descriptor_taken = dsc_valid && dsc_ready === 1'b1;
     child_taken = chd_valid === 1'b1 && chd_ready;
+    child_valid_seen = chd_valid === 1'b1;
     if (core_checks_on)
       check_core_edge(first_low);
     child_held_valid = chd_valid === 1'b1 && !child_taken;
@@ -1115,6 +1204,7 @@ module ffbp_tb;
   bit plan_vary [0:15];
   stage_kind_t plan_kind [0:15];
   int plan_value [0:15];
+  int plan_pause [0:15];
 
   function automatic void plan(string name, parent_mode_t parent, descriptor_mode_t descriptor,
                                child_mode_t child, int percent, bit vary);
@@ -1126,12 +1216,17 @@ module ffbp_tb;
     plan_vary[plan_length] = vary;
     plan_kind[plan_length] = STAGE_FINISH;
     plan_value[plan_length] = 0;
+    plan_pause[plan_length] = 0;
     plan_length = plan_length + 1;
   endfunction
 
   function automatic void plan_last(stage_kind_t kind, int value);
     plan_kind[plan_length - 1] = kind;
     plan_value[plan_length - 1] = value;
+  endfunction
+
+  function automatic void plan_hold(int cycles);
+    plan_pause[plan_length - 1] = cycles;
   endfunction
 
   function automatic void plan_test(string name);
@@ -1186,6 +1281,21 @@ module ffbp_tb;
       "geometry": begin
         plan("geometry", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
         plan("negative", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+      end
+      "ring_edge": begin
+        plan("ringedge", PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 20, 1'b0);
+        plan("ringedge", PAR_ALWAYS, DSC_ALWAYS, CHD_STRETCH, 100, 1'b0);
+      end
+      "ready_after_valid": begin
+        plan("short", PAR_ALWAYS, DSC_ALWAYS, CHD_AFTER_VALID, 100, 1'b0);
+        plan("workload", PAR_ALWAYS, DSC_ALWAYS, CHD_AFTER_VALID, 100, 1'b0);
+        plan("partial3", PAR_RANDOM, DSC_ALWAYS, CHD_AFTER_VALID, 50, 1'b0);
+      end
+      "hold_order": begin
+        plan("holdorder", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+        plan_hold(40);
+        plan("holdorder", PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 60, 1'b0);
+        plan_hold(25);
       end
       default: ;
     endcase
@@ -1364,6 +1474,204 @@ module ffbp_tb;
     enable_stage();
   endtask
 
+  // Address phases across a register reset: the first four at the edges that
+  // sample fab_rst_n low, from the fifth on at the edges that sample it high.
+  task automatic run_across_fab_reset();
+    fab_tick();
+    fork
+      begin
+        fab_rst_n = 1'b0;
+        fab_wait(4);
+        fab_rst_n = 1'b1;
+      end
+    join_none
+    ahb_go();
+  endtask
+
+  task automatic test_fab_reset_edge();
+    set_deadline(4000.0, "fab reset edge test");
+    ahb_clear();
+    ahb_add_write(REG_R0, 32'h1234);
+    ahb_add_write(REG_N, 32'h10);
+    ahb_go();
+
+    // stage registers
+    ahb_clear();
+    ahb_add_read(REG_INFO, 32'h0);
+    ahb_add_write(REG_R0, 32'h5555);
+    ahb_add_read(REG_R0, 32'h0);
+    ahb_add_read(REG_N, 32'h0);
+    ahb_add_write(REG_R0, 32'h2_A5A5);
+    ahb_add_read(REG_R0, 32'h2_A5A5);
+    ahb_add_write(REG_N, 32'h1238);
+    ahb_add_read(REG_N, 32'h1238);
+    run_across_fab_reset();
+
+    // CTRL, whose rise the core refuses because the stage registers are zero
+    ahb_clear();
+    ahb_add_write(REG_CTRL, 32'h1);
+    ahb_add_read(REG_CTRL, 32'h0);
+    ahb_add_read(REG_STATUS, 32'h0);
+    ahb_add_read(REG_R0, 32'h0);
+    ahb_add_write(REG_CTRL, 32'h1);
+    ahb_add_read(REG_CTRL, 32'h1);
+    ahb_add_read(REG_R0, 32'h0);
+    run_across_fab_reset();
+    fab_wait(12);
+    ahb_check(REG_STATUS, 32'h1 << CONFIG_ERROR);
+    ahb_write(REG_CTRL, 32'h0);
+
+    if (descriptor_sent != 0 || parent_sent != 0)
+      fail("a transfer was taken during the register resets");
+    set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+    start_case("basic");
+  endtask
+
+  // Flushes both ports after a stage that ended with its sources still
+  // offering, then starts the basic case. The sources of the new stage start
+  // only 6 ns after the write that ends the flush, because a port still open
+  // for the flush would discard their first transfers.
+  task automatic flush_ports(input bit one_write, input bit held_descriptor);
+    logic [31:0] status;
+    int polls;
+
+    // flush on
+    ahb_write(REG_CTRL, 32'h2);
+    flush_open = 1'b1;
+    ahb_check(REG_CTRL, 32'h2);
+
+    // wait for FLUSHING and for both sources to empty
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls = polls + 1;
+    end while (!status[FLUSHING] && polls < 40);
+    if (!status[FLUSHING])
+      fail($sformatf("STATUS %h: FLUSHING did not read 1 after CTRL was written with FLUSH 1 and ENABLE 0", status));
+    else
+      flush_expect_ready = 1'b1;
+    for (int cycle = 0; cycle < 100 && (par_valid || dsc_valid); cycle++)
+      core_wait(1);
+    if (par_valid)
+      fail($sformatf("the flush did not take the parent beat held since the abort (%h)", par_data));
+    if (dsc_valid)
+      fail($sformatf("the flush did not take the descriptor held since the abort (%h)", dsc_data));
+    core_wait(16);
+    flush_expect_ready = 1'b0;
+    if (flushed_parent != (par_valid ? 0 : 1) || flushed_descriptor != (dsc_valid ? 0 : int'(held_descriptor)))
+      fail($sformatf("the flush took %0d parent beats and %0d descriptors, the sources held 1 and %0d",
+                     flushed_parent, flushed_descriptor, held_descriptor));
+    $display("flush at %0.1f ns took %0d parent beats and %0d descriptors", $realtime,
+             flushed_parent, flushed_descriptor);
+
+    // flush off, then the new stage
+    set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 70, 1'b0);
+    if (one_write) begin
+      load_case("basic");
+      ahb_clear();
+      add_stage_writes();
+      add_stage_reads();
+      ahb_add_read(REG_CTRL, 32'h2);
+      ahb_go();
+      parent_stale = par_valid;
+      descriptor_stale = dsc_valid;
+      descriptor_sent = 0;
+      parent_sent = 0;
+      ahb_write(REG_CTRL, 32'h1);
+      #5.8;
+      flush_open = 1'b0;
+      ports_may_open = 1'b1;
+      group_gate = 1'b1;
+      settle_until = fab_cycle + 10;
+      core_wait(30);
+      set_deadline(real'(stage_limit_ns()), "stage after the flush");
+      arm_stage();
+    end else begin
+      ahb_write(REG_CTRL, 32'h0);
+      #5.8;
+      flush_open = 1'b0;
+      core_wait(30);
+      group_gate = 1'b1;
+      start_case("basic");
+    end
+  endtask
+
+  task automatic test_flush(input string variant);
+    logic [31:0] status;
+    string first_case;
+    bit held_descriptor;
+    keep_offers = 1'b1;
+    if (!$value$plusargs("abort_case=%s", first_case))
+      first_case = variant == "stall" ? "stallheld" : "workload";
+
+    // stage ended with a beat and a descriptor on their ports
+    if (variant == "stall") begin
+      set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+      start_case(first_case);
+      finish_stage();
+    end else begin
+      set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 70, 1'b0);
+      start_case(first_case);
+      wait (child_count >= 16);
+      child_blocked = 1'b1;
+      core_wait(300);
+      if (!par_valid || par_ready !== 1'b0 || !dsc_valid || dsc_ready !== 1'b0)
+        fail($sformatf("no beat and descriptor refused before the abort: par_valid %b par_ready %b dsc_valid %b dsc_ready %b",
+                       par_valid, par_ready, dsc_valid, dsc_ready));
+      set_deadline(4000.0, "abort");
+      if (variant == "enable") begin
+        withdraw_ok = 1'b1;
+        ahb_write(REG_CTRL, 32'h0);
+        feed_on = 1'b0;
+        #5.8;
+        ports_may_open = 1'b0;
+        child_expect_on = 1'b0;
+      end else begin
+        @(posedge core_clk);
+        #0.1;
+        core_rst_n = 1'b0;
+        feed_on = 1'b0;
+        core_wait(8);
+        core_rst_n = 1'b1;
+      end
+      child_blocked = 1'b0;
+      fab_wait(10);
+      ahb_check(REG_STATUS, 32'h0);
+      withdraw_ok = 1'b0;
+    end
+    $display("%s abort at %0.1f ns after %0d child beats, holding parent beat %0d (valid %b) and descriptor %0d (valid %b)",
+             variant, $realtime, child_count, parent_sent, par_valid, descriptor_sent, dsc_valid);
+    held_descriptor = dsc_valid;
+    if (!par_valid || (!dsc_valid && descriptor_sent < case_beams))
+      fail("the sources hold no beat or no descriptor after the abort, so the flush is not exercised");
+    flushed_parent = 0;
+    flushed_descriptor = 0;
+
+    if ($test$plusargs("no_flush")) begin
+      $display("restart without the flush");
+      set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 70, 1'b0);
+      start_case("basic");
+    end else begin
+      flush_ports(variant != "enable", held_descriptor);
+    end
+
+    // FLUSH set while ENABLE is 1 has no effect
+    wait (child_count >= 4);
+    ahb_write(REG_CTRL, 32'h3);
+    ahb_check(REG_CTRL, 32'h3);
+    fab_wait(10);
+    ahb_read(REG_STATUS, status);
+    if (status[FLUSHING])
+      fail($sformatf("STATUS %h: FLUSHING with ENABLE 1", status));
+    finish_stage();
+    ahb_read(REG_STATUS, status);
+    if (status[FLUSHING] || !status[DONE])
+      fail($sformatf("STATUS %h after the stage with FLUSH and ENABLE 1, expected DONE without FLUSHING", status));
+    ahb_write(REG_CTRL, 32'h0);
+    group_gate = 1'b0;
+    keep_offers = 1'b0;
+  endtask
+
   task automatic test_registers();
     logic [11:0] stage_registers [0:5];
     logic [31:0] pattern;
@@ -1513,8 +1821,10 @@ module ffbp_tb;
       for (int i = 0; i < plan_length; i++) begin
         set_traffic(plan_parent[i], plan_descriptor[i], plan_child[i], plan_percent[i], plan_vary[i]);
         hold_group = plan_kind[i] == STAGE_HELD;
+        hold_pause = plan_pause[i];
         start_case(plan_case[i]);
         hold_group = 1'b0;
+        hold_pause = 0;
         case (plan_kind[i])
           STAGE_ABORT:
             abort_stage();
@@ -1532,8 +1842,16 @@ module ffbp_tb;
       end
       if (test_name == "workload")
         print_figures();
+      if (test_name == "ring_edge")
+        $display("ring edge: %0d parent beats were taken when descriptor 0 finished, beat %0d is lane 0's next beat 32 of A",
+                 first_beam_parent, lanes * int'(case_p) / 4 + 2 * lanes * 32);
     end else if (test_name == "registers") begin
       test_registers();
+    end else if (test_name == "flush_enable" || test_name == "flush_stall" || test_name == "flush_reset") begin
+      test_flush(test_name.substr(6, test_name.len() - 1));
+    end else if (test_name == "fab_reset_edge") begin
+      test_fab_reset_edge();
+      finish_stage();
     end else if (test_name == "core_reset" || test_name == "fab_reset") begin
       if (test_name == "core_reset")
         test_core_reset();

@@ -17,6 +17,13 @@ runs=(
   "+test=core_reset"
   "+test=fab_reset"
   "+test=registers"
+  "+test=ring_edge"
+  "+test=ready_after_valid"
+  "+test=hold_order"
+  "+test=flush_enable"
+  "+test=flush_stall"
+  "+test=flush_reset"
+  "+test=fab_reset_edge"
 )
 
 passes=0

@@ -67,7 +67,14 @@
       "+test=geometry",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=ring_edge",
+      "+test=ready_after_valid",
+      "+test=hold_order",
+      "+test=flush_enable",
+      "+test=flush_stall",
+      "+test=flush_reset",
+      "+test=fab_reset_edge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -190,11 +190,12 @@ An abort ends the stage at once. Lanes, ring buffers and output buffers are empt
 A parent beat or a descriptor that was offered when the stage ended stays on its port, as the valid/ready rules require, and beats carry no tag. A new stage would take it as its own first beat, and every later beat would then go to the wrong lane or parent. Before starting a stage after an abort or a core reset, software therefore flushes both ports:
 
 1. Stop the parent and descriptor sources, so that they start no new transfer.
-2. Write CTRL with FLUSH 1 and ENABLE 0. While FLUSH is 1, ENABLE is 0 and the core domain is out of reset, ``par_ready`` and ``dsc_ready`` are high, and every beat and descriptor offered is taken and discarded. STATUS.FLUSHING is 1 while this is so.
+2. Write CTRL with FLUSH 1 and ENABLE 0. While FLUSH is 1, ENABLE is 0 and the core domain is out of reset, ``par_ready`` and ``dsc_ready`` are high, and every beat and descriptor offered is taken and discarded. STATUS.FLUSHING is 1 from the first cycle in which a port is held open for the flush until the cycle after the last one.
 3. Wait until STATUS.FLUSHING reads 1 and both sources report that they hold nothing.
-4. Write CTRL with FLUSH 0 and ENABLE 1 in one write, or with FLUSH 0 first. Then start the sources for the new stage.
+4. Write CTRL with FLUSH 0, and ENABLE 0 or 1.
+5. Wait until STATUS.FLUSHING reads 0, and only then start the sources for the new stage, because a transfer offered before that can still be taken and discarded.
 
-An ENABLE of 1 ends the flush, so a rising edge of ENABLE never meets it. Both ports close within 6 ``core_clk`` cycles of the ``fab_clk`` edge that ends the data phase of the write, and they open for the new stage only after that. FLUSH has no effect while ENABLE is 1, and a stage that ended with DONE needs no flush.
+An ENABLE of 1 ends the flush, so a rising edge of ENABLE never meets it, and the ports open for the new stage only after the flush has closed them. FLUSH has no effect while ENABLE is 1, and a stage that ended with DONE needs no flush. STATUS bits 1 to 5 keep their values through a flush and clear at the start of the next stage.
 
 Registers
 ---------

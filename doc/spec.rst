@@ -121,7 +121,7 @@ Each lane has two ``fakeregfile_128x64`` macros (128 words of 64 bits, one read 
 The loader keeps two counts for each lane and side. The accepted count advances when a beat is captured at the pin, and the written count advances after the beat's second write. The lane keeps the beam base (the count at which its current parent window starts) and n_oldest (the index at its read stage, held at 0 until the beam's first read). The rules are:
 
 - present: sample n is present when base + n + 1 < written, where base is that of the sample's own beam, carried with the beam from the issue stage. The check is made in the last square-root stage against a registered threshold, so that the registered hold stops the edge at which the macro would read. A sample whose pair n, n + 1 lies outside the window (n < 0 or n > P - 2) reads as zero and never waits, because in a beam's last group its data never arrives.
-- admission: a beat for a lane and side is accepted only when accepted + 8 <= base + n_oldest + 256, with n_oldest limited to 0 to P. An index beyond the window counts as P, the start of the next beam's window, so a beat of the next beam never lands on that beam's unread first samples. No sample of the beat can land on a slot that is still needed, even when beats for one lane and side follow each other closely.
+- admission: a beat for a lane and side is accepted only when accepted + 8 <= base + n_oldest + 256, with n_oldest limited to 0 to P. An index whose pair lies beyond the window (n > P - 2) counts as P, the start of the next beam's window, and one below it counts as 0, so a beat of the next beam never lands on that beam's unread first samples. No sample of the beat can land on a slot that is still needed, even when beats for one lane and side follow each other closely.
 - tail release: when a beam's last child sample passes the read stage, the lane's windows of both sides move to base + P. The unread end of every parent window is then accepted and dropped whether or not another beam follows.
 
 A read and a write of one macro address in the same cycle give undefined read data. The admission and present rules keep them apart. Assertions in the lane check that no read meets a write, that both samples of every read have been written, and that no sample at or beyond the read count plus 256 has been written or is being written on that side. The macro's read data holds while its read enable is low.

@@ -150,11 +150,17 @@ module descriptor_sequencer #(
 
   assign drain_next = port_open && flush_sync && !enable_sync && state == IDLE;
 
+  // FLUSHING stays up a cycle past draining, because par_ready follows
+  // draining a cycle late.
+  logic flushing;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       draining <= 1'b0;
+      flushing <= 1'b0;
     end else begin
       draining <= drain_next;
+      flushing <= drain_next || draining;
     end
   end
 
@@ -511,6 +517,6 @@ module descriptor_sequencer #(
     end
   end
 
-  assign status = {draining, flags, running};
+  assign status = {flushing, flags, running};
 
 endmodule

@@ -1,27 +1,37 @@
 #!/usr/bin/env bash
-# Plants tests/cases/no_second_write.patch in a copy of the sources and
-# passes only if the bench fails there with the loader's write-bound assertion.
+# Plants a deliberate fault from tests/cases in a copy of the sources and
+# passes only if the bench fails there with the named assertion.
+#   check_assertion_bad.sh PATCH ASSERTION [TEST ...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-copy=build/fault/no_second_write
+if [ $# -lt 2 ]; then
+  echo "usage: check_assertion_bad.sh PATCH ASSERTION [TEST ...]"
+  exit 2
+fi
+patch_file=$1
+assertion=$2
+shift 2
+
+name=$(basename "$patch_file" .patch)
+copy=build/fault/$name
 rm -rf "$copy"
 mkdir -p "$copy/build"
 cp -r rtl tb tools "$copy/"
 ln -s "$(pwd)/tests" "$copy/tests"
-if ! patch -s -p1 -d "$copy" < tests/cases/no_second_write.patch; then
-  echo "check_assertion_bad: the patch does not apply"
+if ! patch -s -p1 -d "$copy" < "$patch_file"; then
+  echo "check_assertion_bad: $name does not apply"
   exit 2
 fi
 
-(cd "$copy" && bash tb/run.sh) > "$copy/run.log" 2>&1
+(cd "$copy" && BENCH_TESTS="$*" bash tb/run.sh) > "$copy/run.log" 2>&1
 status=$?
 if [ "$status" -eq 0 ]; then
-  echo "check_assertion_bad: the bench passed with no second write"
+  echo "check_assertion_bad: the bench passed with $name"
   exit 1
 fi
-if ! grep -q "written_in_time" "$copy"/build/tb/logs/*.log; then
-  echo "check_assertion_bad: the bench failed, but not by the write-bound assertion"
+if ! grep -q "$assertion" "$copy"/build/tb/logs/*.log; then
+  echo "check_assertion_bad: the bench failed with $name, but not by $assertion"
   exit 1
 fi
-echo "check_assertion_bad: the write-bound assertion fired, as it must"
+echo "check_assertion_bad: $assertion fired with $name, as it must"

@@ -42,7 +42,7 @@ reason = "stage registers are held while ENABLE is 1 and copied at the synchroni
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sequencer.flags", "u_sequencer.running", "u_sequencer.draining", "u_sequencer.beams_done_gray"]
+from = ["u_sequencer.flags", "u_sequencer.running", "u_sequencer.flushing", "u_sequencer.beams_done_gray"]
 reason = "status levels and the Gray-coded beam count enter the register domain through two-flop synchronizers"
 
 [[allow]]

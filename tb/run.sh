@@ -26,6 +26,23 @@ runs=(
   "+test=fab_reset_edge"
 )
 
+# BENCH_TESTS limits the runs to the named tests (test=NAME ...)
+if [ -n "${BENCH_TESTS:-}" ]; then
+  selected=()
+  for run in "${runs[@]}"; do
+    for wanted in $BENCH_TESTS; do
+      case " $run " in
+        *" +$wanted "*) selected+=("$run") ;;
+      esac
+    done
+  done
+  if [ "${#selected[@]}" -eq 0 ]; then
+    echo "no run matches BENCH_TESTS=$BENCH_TESTS"
+    exit 1
+  fi
+  runs=("${selected[@]}")
+fi
+
 passes=0
 failures=0
 mkdir -p "$build/logs"

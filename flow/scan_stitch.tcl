@@ -214,10 +214,11 @@ foreach iterm [enable_sinks $enable_net] {
   lappend loads [list $iterm $x $y]
 }
 set level 0
-while {[llength $loads] > $scan(enable_fanout)} {
+set fanout $scan(enable_fanout)
+while {[llength $loads] > $fanout} {
   set next {}
   set count 0
-  foreach cluster [clusters $loads $scan(enable_fanout)] {
+  foreach cluster [clusters $loads $fanout] {
     set net [odb::dbNet_create $block scan_en_tree_${level}_$count]
     set sum_x 0
     set sum_y 0
@@ -235,6 +236,7 @@ while {[llength $loads] > $scan(enable_fanout)} {
   }
   set loads $next
   incr level
+  set fanout $scan(enable_upper_fanout)
 }
 global_connect
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: pin and area counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards. Each row gives the failing case that was shown, its severity, the fix now in :doc:`spec`, and the bench run or flow step that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work by working concrete cases through it: pin and area counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards. Each row gives the failing case that was shown, its severity, the fix now in :doc:`spec`, and the bench run or flow step that covers it. Bench runs are named by their plusargs. Rows R10 to R14 come from a second reading of the plan after the RTL freeze. Each case was run on the design as it stood, and those that the RTL already handled are marked so.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The plan was reviewed before design work by working concrete cases through it: p
    * - R6
      - With a reset tree in the register domain, fab_rst_n sampled high at e0 and the first address phase in the next cycle: one more reset stage still holds the slave at e1, and a write of CTRL.ENABLE completes OKAY with no effect.
      - serious
-     - The register domain uses the pin-registered reset directly. The core domain keeps its tree, and ``par_ready`` and ``dsc_ready`` stay low until its last stage has released.
+     - The register domain uses the pin-registered reset directly, and its address phase the pin itself (R14). The core domain keeps its tree, and ``par_ready`` and ``dsc_ready`` stay low until its last stage has released.
      - ``test=core_reset`` and ``test=fab_reset`` (each reset alone in mid-traffic, then a transfer on every port in the first cycle after it ends)
    * - R7
      - A present check at the read stage is registered after the macro has already taken the address, so a beat counted a cycle later leaves a stale word that the interpolator takes on release.
@@ -57,3 +57,28 @@ The plan was reviewed before design work by working concrete cases through it: p
      - serious
      - The loader keeps an accepted count, advanced at pin capture, for admission, and the written count, advanced after the second write, for presence.
      - ``test=partial`` (partial last groups of one and two lanes with full rings, bit-exact), the lane's assertion
+   * - R10
+     - P = N = 1024, base 0, start offset 15, no drift, a fast parent stream: at k = 1017 the read index is 1032, so the rule admits a beat up to 1288, whose samples 256 to 263 of the next beam land on that beam's unread samples 0 to 7.
+     - serious
+     - n_oldest is limited to 0 to P in the admission rule, so an index beyond the window counts as the next beam's base. A sample pair outside the window reads as zero and does not wait. The RTL already did both, and the rule is now in :doc:`spec`.
+     - ``test=ring_edge`` (bit-exact), the lane's assertion that nothing at or beyond the read count plus 256 is in the ring, shown to fire on a planted fault (``make check-assertion-bad``)
+   * - R11
+     - A receiver that raises ``chd_ready`` only after it sees ``chd_valid``: with ``chd_ready`` as the only load enable of the output registers, ``chd_valid`` never rises, the lanes fill and the parent port stops with no error.
+     - serious
+     - The output registers and the arbiter load when ``chd_ready`` is high or ``chd_valid`` is low. The RTL already did so.
+     - ``test=ready_after_valid`` (a receiver that raises ready a cycle after it sees valid, one and three lanes)
+   * - R12
+     - A stage ends by abort, stall or core reset while the bridge offers beat 37, which it must keep offering. The next stage takes it as beat 0 of lane 0, parent A, and every later beat goes one place late, with no error. A leftover descriptor does the same.
+     - serious
+     - CTRL.FLUSH with ENABLE 0 takes and discards every parent beat and descriptor, shown by STATUS.FLUSHING. :doc:`interface` gives the procedure after an abort: stop the sources, flush, then set ENABLE.
+     - ``test=flush_enable``, ``test=flush_stall`` and ``test=flush_reset`` (a beat and a descriptor held on their ports through each kind of abort, the flush, then a bit-exact stage)
+   * - R13
+     - Base 0, eight samples written on each side, child sample 0 needs n = 7 in A and n = 0 in B. The hold set for A is released by B's present check one stage behind, and the macro reads A's sample 8 before it is written. The next beam's first sample checked against the old base looks present too.
+     - serious
+     - While a lane holds, the present condition is evaluated on the sample waiting at the read stage itself, and every sample's count comes from its own beam's base. The RTL already did both, and the rule is now in :doc:`spec`.
+     - ``test=hold_order`` (A beat 1 withheld in the first group and again at a beam boundary, bit-exact), the lane's assertion that both samples of every read are written, shown to fire on a planted fault (``make check-assertion-bad``)
+   * - R14
+     - ``fab_rst_n`` is sampled low at e0 and high at e1, and a write's address phase is on the bus at e1. The pin-registered reset still holds the address-phase registers at e1, so the write is dropped and completes OKAY.
+     - serious
+     - The AHB address-phase registers are reset by the pin itself (1.5 ns of the 2.5 ns cycle are left after the input budget). The rest of the register domain keeps the pin register.
+     - ``test=fab_reset_edge`` (address phases at the first edge that samples the pin low and the first that samples it high)

@@ -150,7 +150,7 @@ Clocks, resets and test
      - scheme
    * - CTRL.ENABLE, CTRL.FLUSH
      - fab to core
-     - two-flop synchronizer on each
+     - two-flop synchronizer on ENABLE and on a flush request, which a CTRL write sets to FLUSH and not ENABLE. A write of both bits at once then never shows the core a FLUSH without ENABLE when the two synchronizers resolve a cycle apart.
    * - stage registers R0 to SCALE
      - fab to core
      - held data, copied at the synchronized rising edge of ENABLE; writes are refused while ENABLE is 1

@@ -22,7 +22,7 @@ module ahb_regs #(
   output logic [31:0] ahb_hrdata,
 
   output logic        enable,
-  output logic        flush,
+  output logic        flush_request,
   output logic [21:0] r0,
   output logic [13:0] n,
   output logic [13:0] p,
@@ -48,6 +48,7 @@ module ahb_regs #(
 
   logic                 rst;
   logic                 rst_pin;
+  logic                 flush;
   logic [REGISTERS-1:0] decode;
   logic                 taken;
   logic                 legal;
@@ -108,17 +109,24 @@ module ahb_regs #(
   assign ahb_hresp = response_error;
 
   // data phase writes
+
+  // The flush crosses as one bit that is already qualified by ENABLE. A write
+  // that changes both CTRL bits then never shows the core, whose two
+  // synchronizers can resolve a cycle apart, a FLUSH without ENABLE that
+  // software did not write.
   assign stage_write = |write_select[STAGE_SCALE:STAGE_R0];
 
   always_ff @(posedge fab_clk) begin
     if (rst) begin
       enable <= 1'b0;
       flush <= 1'b0;
+      flush_request <= 1'b0;
       write_ignored <= 1'b0;
     end else begin
       if (write_select[CTRL]) begin
         enable <= ahb_hwdata[0];
         flush <= ahb_hwdata[1];
+        flush_request <= ahb_hwdata[1] & ~ahb_hwdata[0];
       end
       if (stage_write & enable) begin
         write_ignored <= 1'b1;

@@ -91,7 +91,7 @@ module ffbp_engine #(
     .ahb_hresp           (ahb_hresp),
     .ahb_hrdata          (ahb_hrdata),
     .enable              (stage_enable),
-    .flush               (stage_flush),
+    .flush_request       (stage_flush),
     .r0                  (stage_r0),
     .n                   (stage_n),
     .p                   (stage_p),

@@ -278,7 +278,7 @@ module window_loader #(
       par_ready <= 1'b0;
       discard <= 1'b0;
     end else begin
-      par_ready <= (port_open && running && first_ok && (!par_ready || next_ok)) || draining;
+      par_ready <= port_open && ((running && first_ok && (!par_ready || next_ok)) || draining);
       discard <= draining;
     end
   end

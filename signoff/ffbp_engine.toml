@@ -32,8 +32,8 @@ workload = "test=workload"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.enable", "u_regs.flush"]
-reason = "CTRL.ENABLE and CTRL.FLUSH enter the core domain through two-flop synchronizers"
+from = ["u_regs.enable", "u_regs.flush_request"]
+reason = "CTRL.ENABLE, and CTRL.FLUSH qualified by ENABLE clear, enter the core domain through two-flop synchronizers"
 
 [[crossing]]
 scheme = "qualified"

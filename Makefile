@@ -249,7 +249,7 @@ check-own-bad: $(BUILD)/detail_place.odb
 .PHONY: check-assertion-bad
 
 check-assertion-bad:
-	bash scripts/check_assertion_bad.sh tests/cases/no_second_write.patch written_in_time
+	bash scripts/check_assertion_bad.sh tests/cases/no_second_write.patch written_in_time test=workload
 	bash scripts/check_assertion_bad.sh tests/cases/window_unclamped.patch read_not_overwritten test=ring_edge
 	bash scripts/check_assertion_bad.sh tests/cases/hold_from_check.patch read_after_write test=hold_order
 

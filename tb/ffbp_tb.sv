@@ -936,7 +936,7 @@ module ffbp_tb;
 
   function automatic logic [31:0] register_mask(logic [11:0] address);
     case (address)
-      REG_CTRL: return 32'h0000_0001;
+      REG_CTRL: return 32'h0000_0003;
       REG_R0: return 32'h003F_FFFF;
       REG_N: return 32'h0000_3FFF;
       REG_P: return 32'h0000_3FFF;
@@ -1761,12 +1761,13 @@ module ffbp_tb;
     ahb_add_read(REG_CTRL, 32'h0);
     ahb_go();
 
-    // ENABLE with zero stage registers is refused
+    // ENABLE with zero stage registers is refused, and FLUSH beside it has
+    // no effect
     ahb_clear();
     for (int r = 0; r < 6; r++)
       ahb_add_write(stage_registers[r], 32'h0);
     ahb_add_write(REG_CTRL, 32'hFFFF_FFFF);
-    ahb_add_read(REG_CTRL, 32'h1);
+    ahb_add_read(REG_CTRL, register_mask(REG_CTRL));
     ahb_go();
     fab_wait(12);
     ahb_check(REG_STATUS, 32'h1 << CONFIG_ERROR);

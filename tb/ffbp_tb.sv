@@ -350,6 +350,9 @@ module ffbp_tb;
   bit descriptor_stale = 1'b0;
   bit flush_open = 1'b0;
   bit flush_expect_ready = 1'b0;
+  bit flush_closing = 1'b0;
+  bit parent_closed = 1'b0;
+  bit descriptor_closed = 1'b0;
   bit group_gate = 1'b0;
   int flushed_parent = 0;
   int flushed_descriptor = 0;
@@ -640,6 +643,16 @@ module ffbp_tb;
       fail($sformatf("child beat changed or withdrawn before its transfer: held beam %0d data %h, now valid %b beam %0d data %h",
                      child_held[143:128], child_held[127:0], chd_valid, chd_beam, chd_data));
 
+    // After the write that ends the flush, a port counts as closed by the
+    // flush from the first edge at which its ready is low. A transfer
+    // before that belongs to the flush, not to the new stage.
+    if (flush_closing && !first_low) begin
+      if (par_ready === 1'b0)
+        parent_closed = 1'b1;
+      if (dsc_ready === 1'b0)
+        descriptor_closed = 1'b1;
+    end
+
     // transfers
     if (descriptor_taken && (flush_open || descriptor_stale)) begin
       if (!flush_open)
@@ -647,6 +660,8 @@ module ffbp_tb;
       flushed_descriptor = flushed_descriptor + 1;
       descriptor_stale = 1'b0;
     end else if (descriptor_taken) begin
+      if (flush_closing && !descriptor_closed)
+        fail($sformatf("descriptor %0d taken by the flush after STATUS.FLUSHING read 0", descriptor_sent));
       if (!first_low && !ports_may_open)
         fail($sformatf("descriptor %0d taken while the port must be closed", descriptor_sent));
       if (descriptor_sent < MAX_BEAMS)
@@ -664,6 +679,8 @@ module ffbp_tb;
       flushed_parent = flushed_parent + 1;
       parent_stale = 1'b0;
     end else if (parent_taken) begin
+      if (flush_closing && !parent_closed)
+        fail($sformatf("parent beat %0d taken by the flush after STATUS.FLUSHING read 0", parent_sent));
       if (!first_low && !ports_may_open)
         fail($sformatf("parent beat %0d taken while the port must be closed", parent_sent));
       if (parent_sent == watched_beat)
@@ -1527,13 +1544,23 @@ module ffbp_tb;
     start_case("basic");
   endtask
 
+  // Reads STATUS during a flush and compares bits 6:0 with FLUSHING and the
+  // flags that the ended stage left.
+  task automatic check_flush_status(input bit flushing, input logic [5:0] kept, input string when);
+    logic [31:0] status;
+    ahb_read(REG_STATUS, status);
+    if (status[6:0] !== {flushing, kept})
+      fail($sformatf("STATUS %h %s, expected bits 6:0 to be %b", status, when, {flushing, kept}));
+  endtask
+
   // Flushes both ports after a stage that ended with its sources still
   // offering, then starts the basic case. The sources of the new stage start
-  // only 6 ns after the write that ends the flush, because a port still open
-  // for the flush would discard their first transfers.
-  task automatic flush_ports(input bit one_write, input bit held_descriptor);
+  // only once STATUS.FLUSHING reads 0, because a port still open for the
+  // flush would discard their first transfers.
+  task automatic flush_ports(input bit one_write, input bit held_descriptor, input logic [5:0] kept);
     logic [31:0] status;
     int polls;
+    check_flush_status(1'b0, kept, "before the flush");
 
     // flush on
     ahb_write(REG_CTRL, 32'h2);
@@ -1557,14 +1584,14 @@ module ffbp_tb;
     if (dsc_valid)
       fail($sformatf("the flush did not take the descriptor held since the abort (%h)", dsc_data));
     core_wait(16);
-    flush_expect_ready = 1'b0;
     if (flushed_parent != (par_valid ? 0 : 1) || flushed_descriptor != (dsc_valid ? 0 : int'(held_descriptor)))
       fail($sformatf("the flush took %0d parent beats and %0d descriptors, the sources held 1 and %0d",
                      flushed_parent, flushed_descriptor, held_descriptor));
     $display("flush at %0.1f ns took %0d parent beats and %0d descriptors", $realtime,
              flushed_parent, flushed_descriptor);
+    check_flush_status(1'b1, kept, "with the sources empty during the flush");
 
-    // flush off, then the new stage
+    // flush off, with ENABLE 1 or 0
     set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 70, 1'b0);
     if (one_write) begin
       load_case("basic");
@@ -1573,33 +1600,64 @@ module ffbp_tb;
       add_stage_reads();
       ahb_add_read(REG_CTRL, 32'h2);
       ahb_go();
+      check_flush_status(1'b1, kept, "after the stage writes during the flush");
       parent_stale = par_valid;
       descriptor_stale = dsc_valid;
       descriptor_sent = 0;
       parent_sent = 0;
+      flush_expect_ready = 1'b0;
       ahb_write(REG_CTRL, 32'h1);
-      #5.8;
-      flush_open = 1'b0;
       ports_may_open = 1'b1;
       group_gate = 1'b1;
       settle_until = fab_cycle + 10;
-      core_wait(30);
+    end else begin
+      flush_expect_ready = 1'b0;
+      ahb_write(REG_CTRL, 32'h0);
+    end
+    parent_closed = 1'b0;
+    descriptor_closed = 1'b0;
+    flush_closing = 1'b1;
+
+    // sources stay stopped until FLUSHING reads 0
+    polls = 0;
+    do begin
+      ahb_read(REG_STATUS, status);
+      polls = polls + 1;
+    end while (status[FLUSHING] && polls < 40);
+    flush_open = 1'b0;
+    $display("FLUSHING read 0 at %0.1f ns, %0d polls after the write that ends the flush", $realtime, polls);
+    if (status[FLUSHING])
+      fail($sformatf("STATUS %h: FLUSHING did not clear after CTRL was written with FLUSH 0", status));
+    if (!parent_closed || !descriptor_closed)
+      fail($sformatf("STATUS %h: FLUSHING reads 0 before the flush closed the ports (par_ready %s, dsc_ready %s)",
+                     status, parent_closed ? "closed" : "open", descriptor_closed ? "closed" : "open"));
+    if (!one_write && status[5:0] !== kept)
+      fail($sformatf("STATUS %h at the end of the flush, expected bits 5:0 to be %b", status, kept));
+
+    // new stage
+    if (one_write) begin
       set_deadline(real'(stage_limit_ns()), "stage after the flush");
       arm_stage();
     end else begin
-      ahb_write(REG_CTRL, 32'h0);
-      #5.8;
-      flush_open = 1'b0;
-      core_wait(30);
       group_gate = 1'b1;
       start_case("basic");
     end
+
+    // flags of the ended stage clear once the new stage has started
+    wait (descriptor_sent >= 1);
+    fab_wait(5);
+    ahb_read(REG_STATUS, status);
+    if ((status[5:1] & kept[5:1] & ~case_status[5:1]) != 0)
+      fail($sformatf("STATUS %h after the new stage took its first descriptor, flags %b of the ended stage are still set",
+                     status, kept));
+    flush_closing = 1'b0;
   endtask
 
   task automatic test_flush(input string variant);
     logic [31:0] status;
     string first_case;
     bit held_descriptor;
+    logic [5:0] kept;
     keep_offers = 1'b1;
     if (!$value$plusargs("abort_case=%s", first_case))
       first_case = variant == "stall" ? "stallheld" : "workload";
@@ -1642,6 +1700,9 @@ module ffbp_tb;
     $display("%s abort at %0.1f ns after %0d child beats, holding parent beat %0d (valid %b) and descriptor %0d (valid %b)",
              variant, $realtime, child_count, parent_sent, par_valid, descriptor_sent, dsc_valid);
     held_descriptor = dsc_valid;
+    kept = variant == "stall" ? stage_status & 6'b111100 : 6'b0;
+    if (variant == "stall" && !kept[STALL_ERROR])
+      fail($sformatf("case %s does not end with STALL_ERROR", first_case));
     if (!par_valid || (!dsc_valid && descriptor_sent < case_beams))
       fail("the sources hold no beat or no descriptor after the abort, so the flush is not exercised");
     flushed_parent = 0;
@@ -1652,7 +1713,7 @@ module ffbp_tb;
       set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 70, 1'b0);
       start_case("basic");
     end else begin
-      flush_ports(variant != "enable", held_descriptor);
+      flush_ports(variant != "enable", held_descriptor, kept);
     end
 
     // FLUSH set while ENABLE is 1 has no effect

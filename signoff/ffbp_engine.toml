@@ -71,3 +71,16 @@ load_ff = 10
 what = "constant_output"
 names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
 reason = "no register has bits above 23, and unused bits read 0"
+
+# planted faults that the bench must catch
+[[fault]]
+patch = "tests/cases/no_second_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/window_unclamped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/hold_from_check.patch"
+fails = "bench"

@@ -1557,14 +1557,19 @@ module ffbp_tb;
   // offering, then starts the basic case. The sources of the new stage start
   // only once STATUS.FLUSHING reads 0, because a port still open for the
   // flush would discard their first transfers.
-  task automatic flush_ports(input bit one_write, input bit held_descriptor, input logic [5:0] kept);
+  // With flush_written set, CTRL was already written with FLUSH 1 and
+  // ENABLE 0.
+  task automatic flush_ports(input bit one_write, input bit held_descriptor, input logic [5:0] kept,
+                             input bit flush_written);
     logic [31:0] status;
     int polls;
-    check_flush_status(1'b0, kept, "before the flush");
 
     // flush on
-    ahb_write(REG_CTRL, 32'h2);
-    flush_open = 1'b1;
+    if (!flush_written) begin
+      check_flush_status(1'b0, kept, "before the flush");
+      ahb_write(REG_CTRL, 32'h2);
+      flush_open = 1'b1;
+    end
     ahb_check(REG_CTRL, 32'h2);
 
     // wait for FLUSHING and for both sources to empty
@@ -1713,7 +1718,7 @@ module ffbp_tb;
       set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 70, 1'b0);
       start_case("basic");
     end else begin
-      flush_ports(variant != "enable", held_descriptor, kept);
+      flush_ports(variant != "enable", held_descriptor, kept, 1'b0);
     end
 
     // FLUSH set while ENABLE is 1 has no effect

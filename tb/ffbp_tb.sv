@@ -1326,6 +1326,55 @@ module ffbp_tb;
     $display("FIGURE lanes %0d", lanes);
   endfunction
 
+  // synchronizer skew
+
+  bit enable_late = 1'b0;
+  bit flush_late = 1'b0;
+  int enable_hold = 0;
+  int flush_hold = 0;
+  logic enable_held = 1'b0;
+  logic flush_held = 1'b0;
+  int enable_skews = 0;
+  int flush_skews = 0;
+
+  // A late synchronizer resolves each change one core_clk cycle after the
+  // other one. Its output is forced to the old value from the edge at which
+  // the first flop takes the change, so that q never shows the new value
+  // early, and released after the second edge, a cycle later than it would
+  // have changed.
+  always @(posedge core_clk) begin
+    #0.05;
+    if (enable_hold > 0) begin
+      if (dut.u_sequencer.enable_sync !== enable_held)
+        fail("the held ENABLE synchronizer output does not reach the sequencer");
+      enable_hold = enable_hold - 1;
+      if (enable_hold == 0)
+        release dut.u_sequencer.u_enable_sync.q;
+    end
+    if (enable_late && enable_hold == 0
+        && dut.u_sequencer.u_enable_sync.stage1_q !== dut.u_sequencer.u_enable_sync.stage2_q) begin
+      enable_held = dut.u_sequencer.u_enable_sync.stage2_q;
+      force dut.u_sequencer.u_enable_sync.q = enable_held;
+      enable_hold = 2;
+      enable_skews = enable_skews + 1;
+    end
+
+    if (flush_hold > 0) begin
+      if (dut.u_sequencer.flush_sync !== flush_held)
+        fail("the held flush synchronizer output does not reach the sequencer");
+      flush_hold = flush_hold - 1;
+      if (flush_hold == 0)
+        release dut.u_sequencer.u_flush_sync.q;
+    end
+    if (flush_late && flush_hold == 0
+        && dut.u_sequencer.u_flush_sync.stage1_q !== dut.u_sequencer.u_flush_sync.stage2_q) begin
+      flush_held = dut.u_sequencer.u_flush_sync.stage2_q;
+      force dut.u_sequencer.u_flush_sync.q = flush_held;
+      flush_hold = 2;
+      flush_skews = flush_skews + 1;
+    end
+  end
+
   // resets
 
   logic core_released;
@@ -1738,6 +1787,153 @@ module ffbp_tb;
     keep_offers = 1'b0;
   endtask
 
+  // Reads STATUS over the time a CTRL write takes to reach the core and
+  // come back, with no flush written.
+  task automatic check_no_flushing(input string when);
+    logic [31:0] status;
+    for (int read = 0; read < 12; read++) begin
+      ahb_read(REG_STATUS, status);
+      if (status[FLUSHING]) begin
+        fail($sformatf("STATUS %h %s: FLUSHING with no flush written", status, when));
+        break;
+      end
+    end
+  endtask
+
+  // Writes CTRL with ENABLE 1 to start the loaded stage. Its ports may open
+  // from the second edge at which the sequencer sees ENABLE, because a ready
+  // is registered from it. A port open before then was opened by something
+  // else.
+  task automatic enable_seen(input logic [31:0] ctrl, input string when);
+    ahb_write(REG_CTRL, ctrl);
+    settle_until = fab_cycle + 10;
+    fork
+      begin
+        wait (dut.u_sequencer.enable_sync === 1'b1);
+        @(posedge core_clk);
+        #0.1;
+        ports_may_open = 1'b1;
+      end
+    join_none
+    check_no_flushing(when);
+  endtask
+
+  // Offers the first transfers of the loaded case while no stage runs and
+  // checks that none is taken.
+  task automatic offer_next(input string name);
+    load_case(name);
+    set_deadline(4000.0, {"offering case ", name});
+    arm_stage();
+    core_wait(40);
+    if (!par_valid || !dsc_valid)
+      fail($sformatf("case %s: the sources offer no beat or no descriptor, so the test is not exercised", name));
+    if (descriptor_sent != 0 || parent_sent != 0)
+      fail($sformatf("case %s: %0d descriptors and %0d parent beats taken before the stage was enabled",
+                     name, descriptor_sent, parent_sent));
+  endtask
+
+  // CTRL 0 -> 3 and 3 -> 0 after stages that ended with DONE, with the next
+  // stage's first descriptor and beat already on their ports.
+  task automatic skew_after_done();
+    set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+    start_case("short");
+    finish_stage();
+
+    // 0 -> 3
+    offer_next("basic");
+    ahb_write(REG_CTRL, 32'h0);
+    check_no_flushing("after CTRL 1 -> 0");
+    ahb_clear();
+    add_stage_writes();
+    add_stage_reads();
+    ahb_go();
+    group_gate = 1'b1;
+    set_deadline(real'(stage_limit_ns()), "stage started with CTRL 3");
+    enable_seen(32'h3, "after CTRL 0 -> 3");
+    finish_stage();
+    check_no_flushing("at the end of the stage started with CTRL 3");
+
+    // 3 -> 0, then a normal start
+    offer_next("short");
+    ahb_write(REG_CTRL, 32'h0);
+    check_no_flushing("after CTRL 3 -> 0");
+    ahb_clear();
+    add_stage_writes();
+    add_stage_reads();
+    ahb_go();
+    core_wait(40);
+    set_deadline(real'(stage_limit_ns()), "stage started after CTRL 3 -> 0");
+    enable_seen(32'h1, "after CTRL 0 -> 1");
+    finish_stage();
+    group_gate = 1'b0;
+  endtask
+
+  // CTRL 1 -> 2 aborts a running stage and flushes in one write, and 2 -> 1
+  // ends the flush and starts the next stage in one write.
+  task automatic skew_flush_ends();
+    bit held_descriptor;
+    string first_case;
+    if (!$value$plusargs("abort_case=%s", first_case))
+      first_case = "partial3";
+    keep_offers = 1'b1;
+    set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_RANDOM, 70, 1'b0);
+    child_blocked = 1'b1;
+    start_case(first_case);
+    wait (descriptor_sent >= 1);
+    core_wait(300);
+    if (!par_valid || par_ready !== 1'b0 || !dsc_valid || dsc_ready !== 1'b0)
+      fail($sformatf("no beat and descriptor refused before the abort: par_valid %b par_ready %b dsc_valid %b dsc_ready %b",
+                     par_valid, par_ready, dsc_valid, dsc_ready));
+    held_descriptor = dsc_valid;
+    flushed_parent = 0;
+    flushed_descriptor = 0;
+
+    // 1 -> 2, with the sources stopped
+    set_deadline(4000.0, "abort and flush");
+    feed_on = 1'b0;
+    withdraw_ok = 1'b1;
+    flush_open = 1'b1;
+    ahb_write(REG_CTRL, 32'h2);
+    #5.8;
+    ports_may_open = 1'b0;
+    child_expect_on = 1'b0;
+    child_blocked = 1'b0;
+    $display("abort and flush at %0.1f ns after %0d child beats, holding parent beat %0d and descriptor %0d (valid %b)",
+             $realtime, child_count, parent_sent, descriptor_sent, held_descriptor);
+
+    // 2 -> 1 inside the flush, then the new stage
+    flush_ports(1'b1, held_descriptor, 6'b0, 1'b1);
+    withdraw_ok = 1'b0;
+    check_no_flushing("after the flush ended with CTRL 2 -> 1");
+    finish_stage();
+    group_gate = 1'b0;
+    keep_offers = 1'b0;
+  endtask
+
+  task automatic test_sync_skew();
+    string late;
+    for (int round = 0; round < 2; round++) begin
+      enable_late = round == 0;
+      flush_late = round == 1;
+      if (enable_late)
+        late = "enable";
+      else
+        late = "flush";
+      enable_skews = 0;
+      flush_skews = 0;
+      $display("%s synchronizer late", late);
+      skew_after_done();
+      skew_flush_ends();
+      $display("%0d enable and %0d flush changes resolved late", enable_skews, flush_skews);
+      if ((enable_late ? enable_skews : flush_skews) < 2 || (enable_late ? flush_skews : enable_skews) != 0)
+        fail($sformatf("%0d enable and %0d flush changes resolved late, expected only the %s synchronizer late",
+                       enable_skews, flush_skews, late));
+    end
+    enable_late = 1'b0;
+    flush_late = 1'b0;
+    ahb_write(REG_CTRL, 32'h0);
+  endtask
+
   task automatic test_registers();
     logic [11:0] stage_registers [0:5];
     logic [31:0] pattern;
@@ -1916,6 +2112,8 @@ module ffbp_tb;
       test_registers();
     end else if (test_name == "flush_enable" || test_name == "flush_stall" || test_name == "flush_reset") begin
       test_flush(test_name.substr(6, test_name.len() - 1));
+    end else if (test_name == "sync_skew") begin
+      test_sync_skew();
     end else if (test_name == "fab_reset_edge") begin
       test_fab_reset_edge();
       finish_stage();

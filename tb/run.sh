@@ -24,6 +24,7 @@ runs=(
   "+test=flush_stall"
   "+test=flush_reset"
   "+test=fab_reset_edge"
+  "+test=sync_skew"
 )
 
 # BENCH_TESTS limits the runs to the named tests (test=NAME ...)

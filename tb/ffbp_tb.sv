@@ -1375,6 +1375,12 @@ module ffbp_tb;
     end
   end
 
+  // STATUS reads can miss a flush of one or two cycles, so the core-domain
+  // bit is watched at every edge as well.
+  always @(posedge core_clk)
+    if ((enable_late || flush_late) && !flush_open && dut.u_sequencer.status[FLUSHING] === 1'b1)
+      fail("the sequencer's FLUSHING is set with no flush written");
+
   // resets
 
   logic core_released;

@@ -74,7 +74,8 @@
       "+test=flush_enable",
       "+test=flush_stall",
       "+test=flush_reset",
-      "+test=fab_reset_edge"
+      "+test=fab_reset_edge",
+      "+test=sync_skew"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: pin and area counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards. Each row gives the failing case that was shown, its severity, the fix now in :doc:`spec`, and the bench run or flow step that covers it. Bench runs are named by their plusargs. Rows R10 to R14 come from a second reading of the plan after the RTL freeze. Each case was run on the design as it stood, and those that the RTL already handled are marked so.
+The plan was reviewed before design work by working concrete cases through it: pin and area counts against the floorplan, timing budgets across the boundaries, the clock and power plans, and the design's own hazards. Each row gives the failing case that was shown, its severity, the fix now in :doc:`spec`, and the bench run or flow step that covers it. Bench runs are named by their plusargs. Rows R10 to R14 come from a second reading of the plan after the RTL freeze. Each case was run on the design as it stood, and those that the RTL already handled are marked so. The flush that R12 added was then reviewed in the same way, which gave R15.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,8 @@ The plan was reviewed before design work by working concrete cases through it: p
      - serious
      - The AHB address-phase registers are reset by the pin itself (1.5 ns of the 2.5 ns cycle are left after the input budget). The rest of the register domain keeps the pin register.
      - ``test=fab_reset_edge`` (address phases at the first edge that samples the pin low and the first that samples it high)
+   * - R15
+     - The flush of R12 as first built: CTRL.FLUSH and CTRL.ENABLE crossed on two synchronizers. After a DONE stage, with the next stage's first descriptor and beat already offered, a write of CTRL from 0 to 3 whose ENABLE resolved a cycle after FLUSH opened both ports for one cycle as a flush, which took and dropped them. A flush that was running when ``core_rst_n`` went low also took a second beat.
+     - serious
+     - The flush crosses as one request, set by a write of FLUSH 1 and ENABLE 0, so a write of both bits never moves it. The flush's ``par_ready`` drops with the reset pin, as the stage's does.
+     - ``test=sync_skew`` (each synchronizer in turn made to resolve a cycle late, writes 0 to 3, 3 to 0, 1 to 2 and 2 to 1), which fails on the first build

@@ -38,7 +38,12 @@ The static IR drop limit of 3% is shared out between the levels, because the dro
 Clocks and resets
 -----------------
 
-``core_clk`` and ``fab_clk`` are asynchronous to each other and each has its own tree inside the block. At the routed design of run route-2, core_clk reaches the registers 298 ps after its pin at SS and 181 ps at FF, with a spread of 33 ps, and fab_clk 82 ps and 47 ps. The top balances its clock to the block's pins with the insertion delays of the timing views. Both resets are synchronous and are registered at the pins, so each must come from its own clock's domain and meet the input budget of its port.
+``core_clk`` and ``fab_clk`` are asynchronous to each other and each has its own tree inside the block. At the routed design of run route-2, core_clk reaches the registers 298 ps after its pin at SS and 181 ps at FF, with a spread of 33 ps, and fab_clk 82 ps and 47 ps. The top balances its clock to the block's pins with the insertion delays of the timing views. Both resets are synchronous and are registered at the pins, so each must come from its own clock's domain and meet the input budget of its port. ``fab_rst_n`` also resets the AHB address-phase registers without a register between, so that a transfer at the first edge after the reset is taken. It has the same 1.0 ns input budget as the bus signals.
+
+Sources after an abort
+----------------------
+
+A stage that is aborted, by software, by STALL_ERROR or by a core reset, can leave a parent beat or a descriptor on its port, which the next stage would take as its own first one. The memory bridge and the descriptor source must therefore let software stop them from starting new transfers and tell it when they hold nothing, so that software can flush both ports with CTRL.FLUSH before the next stage as :doc:`interface` describes.
 
 Port budgets
 ------------

@@ -94,7 +94,7 @@ for run in "${runs[@]}"; do
   fi
 done
 echo "two-state runs took $((SECONDS - start)) s"
-grep -h "^FIGURE" "$build/logs/two_state.test=workload.log" || true
+grep -hs "^FIGURE" "$build/logs/two_state.test=workload.log" || true
 
 # four-state runs
 if [ ! -x "$simulate" ]; then

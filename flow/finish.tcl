@@ -74,6 +74,8 @@ foreach corner {ss ff} {
   puts $summary [format "insertion_fab_%s_ps %.1f" $corner $insertion(fab_clk,$corner)]
   puts $summary [format "macro_lead_%s_ps %.1f %.1f" $corner {*}$macro_lead($corner)]
 }
+puts $summary [format "slew_violations %d" [sta::max_slew_violation_count]]
+puts $summary [format "capacitance_violations %d" [sta::max_capacitance_violation_count]]
 puts $summary [format "router_markers %d" $markers]
 puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.1f" $area]

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_master [$db findMaster $platform(buffer)]
 set tree_master [$db findMaster $scan(enable_buffer)]
+set upper_master [$db findMaster $scan(enable_upper_buffer)]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -213,9 +214,11 @@ foreach iterm [enable_sinks $enable_net] {
   lassign [center [$iterm getInst]] x y
   lappend loads [list $iterm $x $y]
 }
+# levels of buffers up to one root, so that the port drives a single pin
 set level 0
 set fanout $scan(enable_fanout)
-while {[llength $loads] > $fanout} {
+set master $tree_master
+while {[llength $loads] > 1} {
   set next {}
   set count 0
   foreach cluster [clusters $loads $fanout] {
@@ -230,13 +233,14 @@ while {[llength $loads] > $fanout} {
       incr sum_y $y
     }
     set location [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
-    set buffer [add_buffer $tree_master scan_en_buffer_${level}_$count $enable_net $net $location]
+    set buffer [add_buffer $master scan_en_buffer_${level}_$count $enable_net $net $location]
     lappend next [list [$buffer findITerm A] {*}$location]
     incr count
   }
   set loads $next
   incr level
   set fanout $scan(enable_upper_fanout)
+  set master $upper_master
 }
 global_connect
 

@@ -52,8 +52,9 @@ set scan(fab_chains) 1
 set scan(flop_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set scan(sync_pattern) {*sync*.stage1_q*}
 set scan(enable_fanout) 24
-# upper levels of the scan_en tree span half the die, so fewer loads keep their slew in limit
+# upper levels of the scan_en tree span up to the whole die, so they take fewer loads and a stronger buffer
 set scan(enable_upper_fanout) 8
+set scan(enable_upper_buffer) BUFx12f_ASAP7_75t_R
 set scan(enable_buffer) BUFx4f_ASAP7_75t_R
 set scan(band_height) 10.8
 

@@ -70,13 +70,14 @@ module ahb_regs_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic        enable;
+  logic        flush_request;
   logic [21:0] r0;
   logic [13:0] n;
   logic [13:0] p;
   logic [22:0] d_a;
   logic [22:0] d_b;
   logic [23:0] scale;
-  logic [5:0]  core_status = '0;
+  logic [6:0]  core_status = '0;
   logic [15:0] core_beams_done_gray = '0;
 
   int passed = 0;
@@ -86,7 +87,7 @@ module ahb_regs_tb;
   response_t response_queue[$];
 
   real         status_times[$];
-  logic [5:0]  status_values[$];
+  logic [6:0]  status_values[$];
   real         beams_times[$];
   logic [15:0] beams_values[$];
 
@@ -119,6 +120,7 @@ module ahb_regs_tb;
     .ahb_hresp            (ahb_hresp),
     .ahb_hrdata           (ahb_hrdata),
     .enable               (enable),
+    .flush_request        (flush_request),
     .r0                   (r0),
     .n                    (n),
     .p                    (p),
@@ -187,6 +189,30 @@ module ahb_regs_tb;
   function automatic void in_reset(request_t request);
     request.rst_n = 1'b0;
     request_queue.push_back(request);
+  endfunction
+
+  // writes that must leave CTRL alone
+  function automatic void writes_past_ctrl(bit [31:0] wdata);
+    request_t request;
+    request = transfer(1'b1, ADDR_CTRL, wdata);
+    request.select = 1'b0;
+    request_queue.push_back(request);
+    request = transfer(1'b1, ADDR_CTRL, wdata);
+    request.trans = IDLE;
+    request_queue.push_back(request);
+    request = transfer(1'b1, ADDR_CTRL, wdata);
+    request.trans = BUSY;
+    request_queue.push_back(request);
+    request = transfer(1'b1, ADDR_CTRL, wdata);
+    request.size = BYTE;
+    request.expect_error = 1'b1;
+    request_queue.push_back(request);
+    request = transfer(1'b1, ADDR_CTRL + 2, wdata);
+    request.expect_error = 1'b1;
+    request_queue.push_back(request);
+    write_register(ADDR_STATUS, wdata);
+    write_register(ADDR_BEAMS_DONE, wdata);
+    write_register(ADDR_INFO, wdata);
   endfunction
 
   // bus master: starts and ends just after a fab_clk edge
@@ -287,7 +313,7 @@ module ahb_regs_tb;
     return value ^ (value >> 1);
   endfunction
 
-  task automatic core_set_status(logic [5:0] value);
+  task automatic core_set_status(logic [6:0] value);
     @(posedge core_clk);
     #0.05;
     core_status = value;
@@ -305,8 +331,8 @@ module ahb_regs_tb;
 
   // A synchronized value may be any that the core side held during the
   // last four fab_clk cycles before the address phase was taken.
-  function automatic logic [5:0] status_bits_seen(logic [5:0] value, real taken_time);
-    logic [5:0] seen = '0;
+  function automatic logic [6:0] status_bits_seen(logic [6:0] value, real taken_time);
+    logic [6:0] seen = '0;
     for (int index = 0; index < status_times.size(); index++) begin
       if (status_times[index] <= taken_time
           && (index + 1 == status_times.size() || status_times[index + 1] >= taken_time - SYNC_WINDOW)) begin
@@ -337,6 +363,12 @@ module ahb_regs_tb;
     check(scale === scale_value, $sformatf("scale port 0x%06h, expected 0x%06h", scale, scale_value));
   endtask
 
+  task automatic check_ctrl_ports(bit [1:0] previous, bit [1:0] value);
+    check(enable === value[0], $sformatf("enable %b after CTRL %b then %b", enable, previous, value));
+    check(flush_request === (value == 2'b10),
+          $sformatf("flush_request %b after CTRL %b then %b", flush_request, previous, value));
+  endtask
+
   task automatic run_tests();
     request_t request;
 
@@ -351,6 +383,7 @@ module ahb_regs_tb;
     #SKEW;
     check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0 && ahb_hrdata === '0, "bus outputs during reset");
     check(enable === 1'b0, "enable during reset");
+    check(flush_request === 1'b0, "flush_request during reset");
     check_stage_ports('0, '0, '0, '0, '0, '0);
     fab_rst_n = 1'b1;
     @(posedge fab_clk);
@@ -407,9 +440,37 @@ module ahb_regs_tb;
     check_stage_ports(22'h12_3456, 14'h2A5A, 14'h15A5, 23'h40_0001, 23'h3F_FFFE, 24'h12_3457);
 
     write_register(ADDR_CTRL, 32'hFFFF_FFFF);
-    read_register(ADDR_CTRL, 1);
+    read_register(ADDR_CTRL, 3);
     write_register(ADDR_CTRL, 32'hFFFF_FFFE);
+    read_register(ADDR_CTRL, 2);
+    run_bus();
+    check_ctrl_ports(2'b11, 2'b10);
+
+    // flush request, every CTRL value written over every other
+    for (int previous = 0; previous < 4; previous++) begin
+      for (int value = 0; value < 4; value++) begin
+        write_register(ADDR_CTRL, {30'($urandom()), 2'(previous)});
+        read_register(ADDR_CTRL, 32'(previous));
+        run_bus();
+        write_register(ADDR_CTRL, {30'($urandom()), 2'(value)});
+        read_register(ADDR_CTRL, 32'(value));
+        run_bus();
+        check_ctrl_ports(2'(previous), 2'(value));
+      end
+    end
+
+    // flush request held through writes that miss CTRL
+    write_register(ADDR_CTRL, 2);
+    writes_past_ctrl(32'hFFFF_FEFC);
+    read_register(ADDR_CTRL, 2);
+    run_bus();
+    check_ctrl_ports(2'b10, 2'b10);
+    write_register(ADDR_CTRL, 0);
+    writes_past_ctrl(32'h0000_0002);
     read_register(ADDR_CTRL, 0);
+    run_bus();
+    check_ctrl_ports(2'b00, 2'b00);
+
     write_register(ADDR_CTRL, 32'h0000_0001);
     run_bus();
     check(enable === 1'b1, "enable port after CTRL write");
@@ -506,6 +567,9 @@ module ahb_regs_tb;
     write_register(ADDR_CTRL, 1);
     write_register(ADDR_R0, 32'h0000_0001);
     write_register(ADDR_P, 32'h0000_0099);
+    request = transfer(1'b0, ADDR_INFO, 0);
+    request.check_data = 1'b1;
+    in_reset(request);
     in_reset(transfer(1'b1, ADDR_N, 32'h0000_0055));
     request = transfer(1'b0, ADDR_R0, 0);
     request.check_data = 1'b1;
@@ -514,9 +578,7 @@ module ahb_regs_tb;
     request.check_data = 1'b1;
     in_reset(request);
     in_reset(transfer(1'b1, ADDR_CTRL, 1));
-    request = transfer(1'b0, ADDR_INFO, 0);
-    request.check_data = 1'b1;
-    request_queue.push_back(request);
+    read_register(ADDR_INFO, LANES);
     write_register(ADDR_CTRL, 1);
     read_register(ADDR_CTRL, 1);
     read_register(ADDR_STATUS, 0);
@@ -533,7 +595,7 @@ module ahb_regs_tb;
     run_bus();
     request = transfer(1'b0, 12'h100, 0);
     request.expect_error = 1'b1;
-    in_reset(request);
+    request_queue.push_back(request);
     request = transfer(1'b0, ADDR_INFO, 0);
     request.check_data = 1'b1;
     in_reset(request);
@@ -543,18 +605,18 @@ module ahb_regs_tb;
     request.rst_n = 1'b1;
     request_queue.push_back(request);
     read_register(ADDR_INFO, LANES);
-    read_register(ADDR_P, 0);
+    read_register(ADDR_P, 32'h0000_0033);
     run_bus();
 
     // status crossing under changing core bits
     fork
       begin
         for (int step = 0; step < 40; step++) begin
-          core_set_status(6'($urandom()));
+          core_set_status(7'($urandom()));
           repeat ($urandom_range(6, 2)) @(posedge core_clk);
         end
-        for (int bit_index = 0; bit_index < 6; bit_index++) begin
-          core_set_status(6'(1 << bit_index));
+        for (int bit_index = 0; bit_index < 7; bit_index++) begin
+          core_set_status(7'(1 << bit_index));
           repeat (12) @(posedge core_clk);
         end
       end
@@ -566,23 +628,46 @@ module ahb_regs_tb;
       end
     join
     foreach (response_queue[index]) begin
-      check(status_bits_seen(response_queue[index].rdata[5:0], response_queue[index].taken_time) === 6'h3F,
+      check(status_bits_seen(response_queue[index].rdata[6:0], response_queue[index].taken_time) === 7'h7F,
             $sformatf("STATUS read 0x%02h at %0t, not held by the core within four cycles",
-                      response_queue[index].rdata[5:0], response_queue[index].taken_time));
-      check(response_queue[index].rdata[31:6] === '0, "STATUS upper bits");
+                      response_queue[index].rdata[6:0], response_queue[index].taken_time));
+      check(response_queue[index].rdata[31:7] === '0, "STATUS upper bits");
     end
-    core_set_status(6'h3F);
+    core_set_status(7'h7F);
     idle_cycles(4);
-    read_register(ADDR_STATUS, 32'h0000_003F);
+    read_register(ADDR_STATUS, 32'h0000_007F);
     write_register(ADDR_R0, 0);
     write_register(ADDR_CTRL, 1);
     write_register(ADDR_R0, 0);
-    read_register(ADDR_STATUS, 32'h0000_013F);
+    read_register(ADDR_STATUS, 32'h0000_017F);
     write_register(ADDR_CTRL, 0);
     write_register(ADDR_STATUS, WRITE_IGNORED);
+    read_register(ADDR_STATUS, 32'h0000_007F);
+    run_bus();
+    core_set_status(7'h3F);
+    idle_cycles(4);
     read_register(ADDR_STATUS, 32'h0000_003F);
     run_bus();
-    core_set_status(6'h00);
+    core_set_status(7'h40);
+    idle_cycles(4);
+    read_register(ADDR_STATUS, 32'h0000_0040);
+    run_bus();
+
+    // fab reset with a flush requested and FLUSHING set
+    write_register(ADDR_CTRL, 2);
+    run_bus();
+    check_ctrl_ports(2'b00, 2'b10);
+    request = transfer(1'b0, 12'h100, 0);
+    request.check_data = 1'b1;
+    in_reset(request);
+    in_reset(transfer(1'b1, ADDR_CTRL, 2));
+    idle_transfer(IDLE, 1'b0, ADDR_CTRL, 1'b0);
+    idle_transfer(IDLE, 1'b0, ADDR_CTRL, 1'b0);
+    read_register(ADDR_STATUS, 32'h0000_0040);
+    read_register(ADDR_CTRL, 0);
+    run_bus();
+    check(enable === 1'b0 && flush_request === 1'b0, "enable or flush_request after a fab reset");
+    core_set_status(7'h00);
     idle_cycles(4);
     read_register(ADDR_STATUS, 0);
     run_bus();

@@ -2068,14 +2068,82 @@ module ffbp_tb;
       fail("a transfer was taken during the register test");
   endtask
 
-  // main
+  // state between tests
 
-  initial begin
+  // Puts the drivers, monitors and stage state back as they are at time 0,
+  // with both resets asserted and the checks off until reset_both has held
+  // the resets long enough.
+  task automatic clear_bench();
+    set_deadline(1000.0, "reset between tests");
+    core_checks_on = 1'b0;
+    fab_checks_on = 1'b0;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    core_wait(2);
+
+    par_valid = 1'b0;
+    par_data = '0;
+    dsc_valid = 1'b0;
+    dsc_data = '0;
+    chd_ready = 1'b0;
+
+    ports_may_open = 1'b0;
+    withdraw_ok = 1'b0;
+    feed_on = 1'b0;
+    arm_request = 1'b0;
+    check_children = 1'b0;
+    child_expect_on = 1'b0;
+    set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+
+    parent_sent = 0;
+    parent_total = 0;
+    parent_limit = 0;
+    parent_gap = 0;
+    descriptor_sent = 0;
+    descriptor_total = 0;
+    descriptor_limit = 0;
+    last_descriptor_cycle = 0;
+    first_ready_cycle = 0;
+    refused_run = 0;
+    watched_beat = -1;
+    watched_refusals = 0;
+    hold_group = 1'b0;
+    stage_status = '0;
+    child_burst = 0;
+    child_blocked = 1'b0;
+    pause_count = 0;
+    hold_pause = 0;
+
+    keep_offers = 1'b0;
+    parent_stale = 1'b0;
+    descriptor_stale = 1'b0;
+    flush_open = 1'b0;
+    flush_expect_ready = 1'b0;
+    flush_closing = 1'b0;
+    parent_closed = 1'b0;
+    descriptor_closed = 1'b0;
+    group_gate = 1'b0;
+    flushed_parent = 0;
+    flushed_descriptor = 0;
+
+    first_beam_parent = 0;
+    child_count = 0;
+    beams_completed = 0;
+    first_child_cycle = 0;
+    last_child_cycle = 0;
+    child_held_valid = 1'b0;
+
+    error_first_previous = 1'b0;
+    settle_until = 0;
+    stalls_on_bus = 1'b0;
+    plan_length = 0;
+  endtask
+
+  task automatic run_test(input string name);
     logic [31:0] info;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    int errors_before;
+    test_name = name;
+    errors_before = error_count;
     seed_streams(seed);
     $display("test=%s seed=%0d", test_name, seed);
 
@@ -2134,6 +2202,35 @@ module ffbp_tb;
     end
 
     core_wait(20);
+    $display("test=%s ended at %0.1f ns with %0d errors", test_name, $realtime, error_count - errors_before);
+  endtask
+
+  // main
+
+  string test_list;
+  string tests [$];
+
+  initial begin
+    int start;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    // +test= takes one name or several, separated by commas
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (tests[i]) begin
+      if (i > 0)
+        clear_bench();
+      run_test(tests[i]);
+    end
+    test_name = test_list;
     finish_run();
   end
 

@@ -59,23 +59,15 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=backpressure",
-      "+test=starved",
-      "+test=drift",
+      "+test=backpressure,ready_after_valid",
+      "+test=starved,hold_order",
+      "+test=drift,ring_edge",
       "+test=errors",
-      "+test=partial",
-      "+test=geometry",
-      "+test=core_reset",
-      "+test=fab_reset",
-      "+test=registers",
-      "+test=ring_edge",
-      "+test=ready_after_valid",
-      "+test=hold_order",
-      "+test=flush_enable",
-      "+test=flush_stall",
-      "+test=flush_reset",
-      "+test=fab_reset_edge",
-      "+test=sync_skew"
+      "+test=partial,geometry",
+      "+test=core_reset,flush_reset",
+      "+test=fab_reset,fab_reset_edge",
+      "+test=registers,sync_skew",
+      "+test=flush_enable,flush_stall"
     ],
     "timescale": "1ns/1ps"
   },

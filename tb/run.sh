@@ -8,40 +8,63 @@ runs=(
   "+test=workload"
   "+test=stalls +seed=1"
   "+test=stalls +seed=2"
-  "+test=backpressure"
-  "+test=starved"
-  "+test=drift"
+  "+test=backpressure,ready_after_valid"
+  "+test=starved,hold_order"
+  "+test=drift,ring_edge"
   "+test=errors"
-  "+test=partial"
-  "+test=geometry"
-  "+test=core_reset"
-  "+test=fab_reset"
-  "+test=registers"
-  "+test=ring_edge"
-  "+test=ready_after_valid"
-  "+test=hold_order"
-  "+test=flush_enable"
-  "+test=flush_stall"
-  "+test=flush_reset"
-  "+test=fab_reset_edge"
-  "+test=sync_skew"
+  "+test=partial,geometry"
+  "+test=core_reset,flush_reset"
+  "+test=fab_reset,fab_reset_edge"
+  "+test=registers,sync_skew"
+  "+test=flush_enable,flush_stall"
 )
 
-# BENCH_TESTS limits the runs to the named tests (test=NAME ...)
-if [ -n "${BENCH_TESTS:-}" ]; then
-  selected=()
-  for run in "${runs[@]}"; do
+# skew_tb holds one synchronizer a cycle late from outside the bench
+skew_runs=(
+  "+test=sync_skew +late=enable"
+  "+test=sync_skew +late=flush"
+)
+
+# a word of the plusargs, or a name in the +test= list
+matches() {
+  local run=$1
+  local wanted=$2
+  local word
+  local name
+  for word in $run; do
+    [ "$word" = "+$wanted" ] && return 0
+    case $word in
+      +test=*)
+        for name in $(echo "${word#+test=}" | tr ',' ' '); do
+          [ "test=$name" = "$wanted" ] && return 0
+        done
+        ;;
+    esac
+  done
+  return 1
+}
+
+select_runs() {
+  local run
+  local wanted
+  for run in "$@"; do
     for wanted in $BENCH_TESTS; do
-      case " $run " in
-        *" +$wanted "*) selected+=("$run") ;;
-      esac
+      if matches "$run" "$wanted"; then
+        echo "$run"
+        break
+      fi
     done
   done
-  if [ "${#selected[@]}" -eq 0 ]; then
+}
+
+# BENCH_TESTS limits the runs to those that hold the named tests (test=NAME ...)
+if [ -n "${BENCH_TESTS:-}" ]; then
+  mapfile -t runs < <(select_runs "${runs[@]}")
+  mapfile -t skew_runs < <(select_runs "${skew_runs[@]}")
+  if [ "${#runs[@]}" -eq 0 ] && [ "${#skew_runs[@]}" -eq 0 ]; then
     echo "no run matches BENCH_TESTS=$BENCH_TESTS"
     exit 1
   fi
-  runs=("${selected[@]}")
 fi
 
 passes=0
@@ -72,48 +95,90 @@ seed_of() {
   echo "${seed:-1}"
 }
 
-# two-state build and runs
-if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal \
-    --top-module ffbp_tb -Mdir "$build/verilator" -o ffbp_tb \
-    -f "$build/kit_cells.f" -f rtl/files.f -f tb/files.f > "$build/logs/verilator_build.log" 2>&1; then
-  echo "build failed, see $build/logs/verilator_build.log"
-  exit 1
-fi
-
-start=$SECONDS
-for run in "${runs[@]}"; do
-  name=$(name_of "$run")
-  log="$build/logs/two_state.$name.log"
-  timeout 120 "$build/verilator/ffbp_tb" $run +period_ns=1 > "$log" 2>&1
-  if verdict "$log"; then
-    echo "pass  two-state  $name"
-    passes=$((passes + 1))
+# skew_tb adds its own file to the bench
+files_of() {
+  if [ "$1" = skew_tb ]; then
+    echo "-f tb/files.f tb/skew_tb.sv"
   else
-    echo "FAIL  two-state  $name  ($log)"
-    failures=$((failures + 1))
+    echo "-f tb/files.f"
+  fi
+}
+
+build_top() {
+  local top=$1
+  verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal \
+    --top-module "$top" -Mdir "$build/verilator_$top" -o "$top" \
+    -f "$build/kit_cells.f" -f rtl/files.f $(files_of "$top") > "$build/logs/verilator_build.$top.log" 2>&1
+}
+
+two_state() {
+  local top=$1
+  local run
+  local name
+  local log
+  shift
+  for run in "$@"; do
+    name=$(name_of "$run")
+    log="$build/logs/two_state.$top.$name.log"
+    timeout 120 "$build/verilator_$top/$top" $run +period_ns=1 > "$log" 2>&1
+    if verdict "$log"; then
+      echo "pass  two-state  $top $name"
+      passes=$((passes + 1))
+    else
+      echo "FAIL  two-state  $top $name  ($log)"
+      failures=$((failures + 1))
+    fi
+  done
+}
+
+four_state() {
+  local top=$1
+  local run
+  local name
+  local log
+  shift
+  for run in "$@"; do
+    name=$(name_of "$run")
+    log="$build/logs/four_state.$top.$name.log"
+    timeout 600 "$simulate" --top "$top" --seed "$(seed_of "$run")" \
+      -f "$build/kit_cells.f" -f rtl/files.f $(files_of "$top") $run > "$log" 2>&1
+    if verdict "$log"; then
+      echo "pass  four-state $top $name"
+      passes=$((passes + 1))
+    else
+      echo "FAIL  four-state $top $name  ($log)"
+      failures=$((failures + 1))
+    fi
+  done
+}
+
+# two-state builds and runs
+tops=()
+[ "${#runs[@]}" -gt 0 ] && tops+=(ffbp_tb)
+[ "${#skew_runs[@]}" -gt 0 ] && tops+=(skew_tb)
+for top in "${tops[@]}"; do
+  build_top "$top" &
+done
+for top in "${tops[@]}"; do
+  if ! wait -n; then
+    echo "build failed, see $build/logs/verilator_build.*.log"
+    exit 1
   fi
 done
+
+start=$SECONDS
+two_state ffbp_tb "${runs[@]}"
+two_state skew_tb "${skew_runs[@]}"
 echo "two-state runs took $((SECONDS - start)) s"
-grep -hs "^FIGURE" "$build/logs/two_state.test=workload.log" || true
+grep -hs "^FIGURE" "$build/logs/two_state.ffbp_tb.test=workload.log" || true
 
 # four-state runs
 if [ ! -x "$simulate" ]; then
   echo "FAIL  four-state simulator hook $simulate is missing"
   failures=$((failures + 1))
 else
-  for run in "${runs[@]}"; do
-    name=$(name_of "$run")
-    log="$build/logs/four_state.$name.log"
-      timeout 600 "$simulate" --top ffbp_tb --seed "$(seed_of "$run")" \
-      -f "$build/kit_cells.f" -f rtl/files.f -f tb/files.f $run > "$log" 2>&1
-    if verdict "$log"; then
-      echo "pass  four-state $name"
-      passes=$((passes + 1))
-    else
-      echo "FAIL  four-state $name  ($log)"
-      failures=$((failures + 1))
-    fi
-  done
+  four_state ffbp_tb "${runs[@]}"
+  four_state skew_tb "${skew_runs[@]}"
 fi
 
 echo "$passes passed, $failures failed"

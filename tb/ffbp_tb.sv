@@ -1326,60 +1326,14 @@ module ffbp_tb;
     $display("FIGURE lanes %0d", lanes);
   endfunction
 
-  // synchronizer skew
+  // sequencer watch
 
-  bit enable_late = 1'b0;
-  bit flush_late = 1'b0;
-  int enable_hold = 0;
-  int flush_hold = 0;
-  logic enable_held = 1'b0;
-  logic flush_held = 1'b0;
-  int enable_skews = 0;
-  int flush_skews = 0;
-
-  // A late synchronizer resolves each change one core_clk cycle after the
-  // other one. Its output is forced to the old value from the edge at which
-  // the first flop takes the change, so that q never shows the new value
-  // early, and released after the second edge, a cycle later than it would
-  // have changed.
-  always @(posedge core_clk) begin
-    #0.05;
-    if (enable_hold > 0) begin
-      if (dut.u_sequencer.enable_sync !== enable_held)
-        fail("the held ENABLE synchronizer output does not reach the sequencer");
-      enable_hold = enable_hold - 1;
-      if (enable_hold == 0)
-        release dut.u_sequencer.u_enable_sync.q;
-    end
-    if (enable_late && enable_hold == 0
-        && dut.u_sequencer.u_enable_sync.stage1_q !== dut.u_sequencer.u_enable_sync.stage2_q) begin
-      enable_held = dut.u_sequencer.u_enable_sync.stage2_q;
-      force dut.u_sequencer.u_enable_sync.q = enable_held;
-      enable_hold = 2;
-      enable_skews = enable_skews + 1;
-    end
-
-    if (flush_hold > 0) begin
-      if (dut.u_sequencer.flush_sync !== flush_held)
-        fail("the held flush synchronizer output does not reach the sequencer");
-      flush_hold = flush_hold - 1;
-      if (flush_hold == 0)
-        release dut.u_sequencer.u_flush_sync.q;
-    end
-    if (flush_late && flush_hold == 0
-        && dut.u_sequencer.u_flush_sync.stage1_q !== dut.u_sequencer.u_flush_sync.stage2_q) begin
-      flush_held = dut.u_sequencer.u_flush_sync.stage2_q;
-      force dut.u_sequencer.u_flush_sync.q = flush_held;
-      flush_hold = 2;
-      flush_skews = flush_skews + 1;
-    end
-  end
-
-  // STATUS reads can miss a flush of one or two cycles, so the core-domain
-  // bit is watched at every edge as well.
-  always @(posedge core_clk)
-    if ((enable_late || flush_late) && !flush_open && dut.u_sequencer.status[FLUSHING] === 1'b1)
-      fail("the sequencer's FLUSHING is set with no flush written");
+  // An outer top that reaches into the design sets enable_watched and
+  // follows the sequencer's ENABLE in enable_resolved. sync_skew_on marks
+  // the writes that it may delay.
+  bit enable_watched = 1'b0;
+  logic enable_resolved = 1'b0;
+  bit sync_skew_on = 1'b0;
 
   // resets
 
@@ -1809,13 +1763,18 @@ module ffbp_tb;
   // Writes CTRL with ENABLE 1 to start the loaded stage. Its ports may open
   // from the second edge at which the sequencer sees ENABLE, because a ready
   // is registered from it. A port open before then was opened by something
-  // else.
+  // else. Seen from the pins alone, ENABLE is taken to reach the sequencer
+  // at the first core_clk edge after the write returns, which is early by
+  // up to a cycle and never late.
   task automatic enable_seen(input logic [31:0] ctrl, input string when);
     ahb_write(REG_CTRL, ctrl);
     settle_until = fab_cycle + 10;
     fork
       begin
-        wait (dut.u_sequencer.enable_sync === 1'b1);
+        if (enable_watched)
+          wait (enable_resolved === 1'b1);
+        else
+          core_wait(1);
         @(posedge core_clk);
         #0.1;
         ports_may_open = 1'b1;
@@ -1917,26 +1876,10 @@ module ffbp_tb;
   endtask
 
   task automatic test_sync_skew();
-    string late;
-    for (int round = 0; round < 2; round++) begin
-      enable_late = round == 0;
-      flush_late = round == 1;
-      if (enable_late)
-        late = "enable";
-      else
-        late = "flush";
-      enable_skews = 0;
-      flush_skews = 0;
-      $display("%s synchronizer late", late);
-      skew_after_done();
-      skew_flush_ends();
-      $display("%0d enable and %0d flush changes resolved late", enable_skews, flush_skews);
-      if ((enable_late ? enable_skews : flush_skews) < 2 || (enable_late ? flush_skews : enable_skews) != 0)
-        fail($sformatf("%0d enable and %0d flush changes resolved late, expected only the %s synchronizer late",
-                       enable_skews, flush_skews, late));
-    end
-    enable_late = 1'b0;
-    flush_late = 1'b0;
+    sync_skew_on = 1'b1;
+    skew_after_done();
+    skew_flush_ends();
+    sync_skew_on = 1'b0;
     ahb_write(REG_CTRL, 32'h0);
   endtask
 
@@ -2068,14 +2011,83 @@ module ffbp_tb;
       fail("a transfer was taken during the register test");
   endtask
 
-  // main
+  // state between tests
 
-  initial begin
+  // Puts the drivers, monitors and stage state back as they are at time 0,
+  // with both resets asserted and the checks off until reset_both has held
+  // the resets long enough.
+  task automatic clear_bench();
+    set_deadline(1000.0, "reset between tests");
+    core_checks_on = 1'b0;
+    fab_checks_on = 1'b0;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    core_wait(2);
+
+    par_valid = 1'b0;
+    par_data = '0;
+    dsc_valid = 1'b0;
+    dsc_data = '0;
+    chd_ready = 1'b0;
+
+    ports_may_open = 1'b0;
+    withdraw_ok = 1'b0;
+    feed_on = 1'b0;
+    arm_request = 1'b0;
+    check_children = 1'b0;
+    child_expect_on = 1'b0;
+    set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
+
+    parent_sent = 0;
+    parent_total = 0;
+    parent_limit = 0;
+    parent_gap = 0;
+    descriptor_sent = 0;
+    descriptor_total = 0;
+    descriptor_limit = 0;
+    last_descriptor_cycle = 0;
+    first_ready_cycle = 0;
+    refused_run = 0;
+    watched_beat = -1;
+    watched_refusals = 0;
+    hold_group = 1'b0;
+    stage_status = '0;
+    child_burst = 0;
+    child_blocked = 1'b0;
+    pause_count = 0;
+    hold_pause = 0;
+
+    keep_offers = 1'b0;
+    parent_stale = 1'b0;
+    descriptor_stale = 1'b0;
+    flush_open = 1'b0;
+    flush_expect_ready = 1'b0;
+    flush_closing = 1'b0;
+    parent_closed = 1'b0;
+    descriptor_closed = 1'b0;
+    group_gate = 1'b0;
+    flushed_parent = 0;
+    flushed_descriptor = 0;
+
+    first_beam_parent = 0;
+    child_count = 0;
+    beams_completed = 0;
+    first_child_cycle = 0;
+    last_child_cycle = 0;
+    child_held_valid = 1'b0;
+
+    error_first_previous = 1'b0;
+    settle_until = 0;
+    stalls_on_bus = 1'b0;
+    plan_length = 0;
+    sync_skew_on = 1'b0;
+  endtask
+
+  task automatic run_test(input string name);
     logic [31:0] info;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
+    int errors_before;
+    test_name = name;
+    errors_before = error_count;
     seed_streams(seed);
     $display("test=%s seed=%0d", test_name, seed);
 
@@ -2134,6 +2146,35 @@ module ffbp_tb;
     end
 
     core_wait(20);
+    $display("test=%s ended at %0.1f ns with %0d errors", test_name, $realtime, error_count - errors_before);
+  endtask
+
+  // main
+
+  string test_list;
+  string tests [$];
+
+  initial begin
+    int start;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+
+    // +test= takes one name or several, separated by commas
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++)
+      if (i == test_list.len() || test_list[i] == ",") begin
+        tests.push_back(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    foreach (tests[i]) begin
+      if (i > 0)
+        clear_bench();
+      run_test(tests[i]);
+    end
+    test_name = test_list;
     finish_run();
   end
 

@@ -86,4 +86,4 @@ The plan was reviewed before design work by working concrete cases through it: p
      - The flush of R12 as first built: CTRL.FLUSH and CTRL.ENABLE crossed on two synchronizers. After a DONE stage, with the next stage's first descriptor and beat already offered, a write of CTRL from 0 to 3 whose ENABLE resolved a cycle after FLUSH opened both ports for one cycle as a flush, which took and dropped them. A flush that was running when ``core_rst_n`` went low also took a second beat.
      - serious
      - The flush crosses as one request, set by a write of FLUSH 1 and ENABLE 0, so a write of both bits never moves it. The flush's ``par_ready`` drops with the reset pin, as the stage's does.
-     - ``test=sync_skew`` (each synchronizer in turn made to resolve a cycle late, writes 0 to 3, 3 to 0, 1 to 2 and 2 to 1), which fails on the first build
+     - ``test=sync_skew`` under the top ``skew_tb``, which makes each synchronizer in turn resolve a cycle late (writes 0 to 3, 3 to 0, 1 to 2 and 2 to 1) and fails on the first build. It reaches inside the design, so it runs in tb/run.sh and not in the sign-off bench.

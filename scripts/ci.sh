@@ -30,6 +30,7 @@ step model make model
 step cases make cases-check
 step unit make unit
 step signoff-function make signoff-function THREADS="$threads"
+step bench make bench
 step flow make ci-flow THREADS="$threads"
 step scan make scan-check THREADS="$threads"
 step floorplan-check-refuses-bad make check-floorplan-bad

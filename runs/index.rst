@@ -106,3 +106,23 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 9,376
      - 62,447
+   * - :doc:`route-3`
+     - 94bd149
+     - routed, GDS, views, SIGNOFF FAIL (bench, rtl, electrical, record)
+     - +4.1
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 9,485
+     - 63,754
+   * - :doc:`route-4`
+     - c339b6c
+     - routed, GDS, views, SIGNOFF PASS
+     - +33.4
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 9,668
+     - 63,111

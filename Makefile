@@ -246,11 +246,19 @@ check-own-bad: $(BUILD)/detail_place.odb
 		|| { echo "slice_report passed sites ten rows off"; exit 1; }
 	@echo "slvt_share, check_clock and slice_report refused their bad inputs"
 
-.PHONY: check-assertion-bad
+.PHONY: check-assertion-bad assertion-bad-write assertion-bad-window assertion-bad-hold
 
+# each planted fault builds its own copy, so the three run side by side
 check-assertion-bad:
+	$(MAKE) -j 3 assertion-bad-write assertion-bad-window assertion-bad-hold
+
+assertion-bad-write:
 	bash scripts/check_assertion_bad.sh tests/cases/no_second_write.patch written_in_time test=workload
+
+assertion-bad-window:
 	bash scripts/check_assertion_bad.sh tests/cases/window_unclamped.patch read_not_overwritten test=ring_edge
+
+assertion-bad-hold:
 	bash scripts/check_assertion_bad.sh tests/cases/hold_from_check.patch read_after_write test=hold_order
 
 # model, cases and benches

@@ -195,7 +195,7 @@ A parent beat or a descriptor that was offered when the stage ended stays on its
 4. Write CTRL with FLUSH 0, and ENABLE 0 or 1.
 5. Wait until STATUS.FLUSHING reads 0, and only then start the sources for the new stage, because a transfer offered before that can still be taken and discarded.
 
-An ENABLE of 1 ends the flush, so a rising edge of ENABLE never meets it, and the ports open for the new stage only after the flush has closed them. FLUSH has no effect while ENABLE is 1, and a stage that ended with DONE needs no flush. STATUS bits 1 to 5 keep their values through a flush and clear at the start of the next stage. STATUS.FLUSHING follows a CTRL write within 4 ``core_clk`` and 4 ``fab_clk`` cycles of the edge that ends its data phase. The flush crosses to the core domain as one request, set by a write of FLUSH 1 and ENABLE 0, so a write that changes both bits never opens the ports for a flush that was not written.
+An ENABLE of 1 ends the flush, so a rising edge of ENABLE never meets it, and the ports open for the new stage only after the flush has closed them. FLUSH has no effect while ENABLE is 1, and a stage that ended with DONE needs no flush. STATUS bits 1 to 5 keep their values through a flush and clear at the start of the next stage. STATUS.FLUSHING follows a CTRL write within 6 ``core_clk`` and 4 ``fab_clk`` cycles of the edge that ends its data phase. The flush crosses to the core domain as one request, set by a write of FLUSH 1 and ENABLE 0, so a write that changes both bits never opens the ports for a flush that was not written.
 
 Registers
 ---------

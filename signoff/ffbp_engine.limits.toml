@@ -88,3 +88,8 @@ load_ff = 10
 figure = "child_per_lane_kcycle"
 value = "bench_child_per_kcycle / bench_lanes"
 min = 490
+
+# outline at RTL freeze: 54% starting utilization, 1.6:1; it does not grow
+[[goal]]
+figure = "die_area_um2"
+max = 19309

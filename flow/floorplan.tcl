@@ -31,30 +31,43 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-if {$floorplan(core_width) > 0} {
-  set core_width $floorplan(core_width)
-  set core_height $floorplan(core_height)
+# the die is set in whole sites and rows; without it, it follows from the starting utilization and
+# the aspect, and the core is the die less the margins
+lassign $floorplan(core_margin) margin_w margin_s margin_e margin_n
+if {$floorplan(die_width) > 0} {
+  set die_width $floorplan(die_width)
+  set die_height $floorplan(die_height)
 } else {
   set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-  set core_height [expr {sqrt($core_area / $floorplan(aspect))}]
-  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-  set core_width [expr {$core_area / $core_height}]
-  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set die_area [expr {$core_area + ($margin_w + $margin_e) * ($margin_s + $margin_n) + \
+    ($margin_w + $margin_e) * sqrt($core_area / $floorplan(aspect)) + ($margin_s + $margin_n) * sqrt($core_area * $floorplan(aspect))}]
+  set die_height [expr {floor(sqrt($die_area / $floorplan(aspect)) / $row_height) * $row_height}]
+  set die_width [expr {round($floorplan(aspect) * $die_height / $site_width) * $site_width}]
 }
-
-set margin $floorplan(core_margin)
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
+set core_x0 $margin_w
+set core_y0 $margin_s
+set core_x1 [expr {$die_width - $margin_e}]
+set core_y1 [expr {$die_height - $margin_n}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+foreach {name value step} [list "die width" $die_width $site_width "die height" $die_height $row_height \
+                             "core width" $core_width $site_width "core height" $core_height $row_height \
+                             "west margin" $margin_w $site_width "south margin" $margin_s $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    fail "$name $value um is not a whole number of [format %.3f $step] um steps"
+  }
+}
+if {abs($die_width - $floorplan(aspect) * $die_height) > $site_width} {
+  fail [format "die %.3f x %.3f um is not %s:1 within one site" $die_width $die_height $floorplan(aspect)]
+}
 initialize_floorplan -site $platform(site) \
-  -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "outline: core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
-  $core_width $core_height $cell_area $macro_area [expr {100 * $start_utilization}]]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area [expr {100 * $start_utilization}]]
 
 # lane columns
 set lane_x0 [expr {$core_x0 + $floorplan(west_strip)}]
@@ -149,6 +162,8 @@ foreach net {VDD VSS} {
 }
 
 set summary [open $reports/floorplan.rpt w]
+puts $summary [format "die_width_um %.3f" $die_width]
+puts $summary [format "die_height_um %.3f" $die_height]
 puts $summary [format "core_width_um %.3f" $core_width]
 puts $summary [format "core_height_um %.3f" $core_height]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]

@@ -12,10 +12,12 @@ set platform(layer_resistance) {M8 8.4e-3 M9 8.9e-3}
 # floorplan
 set floorplan(utilization) 0.54
 set floorplan(aspect) 1.6
-# outline frozen with the RTL at e348bda: 54% of 8,327.5 um^2 of cells and 1,685.4 um^2 of macros
-set floorplan(core_width) 172.152
-set floorplan(core_height) 107.73
-set floorplan(core_margin) 1.35
+# die 1.6:1 in whole sites and rows, no larger than the outline frozen with the RTL at e348bda
+# (19,309 um^2); the core is the die less the margins (doc/spec.rst, Floorplan)
+set floorplan(die_width) 175.392
+set floorplan(die_height) 109.62
+# core margins: west south east north
+set floorplan(core_margin) {1.35 1.35 1.35 1.35}
 set floorplan(north_band) 6.0
 set floorplan(west_strip) 16.2
 set floorplan(macro_halo) 1.5

@@ -103,6 +103,11 @@ def read_def(path):
         design["nets"][fields[1]] = {
             "pins": [(inst, pin) for inst, pin in connections if not inst.lstrip("-").isdigit()],
             "layers": set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", statement)),
+            # layers of the wire segments (two points or more), not of lone vias from a pin
+            "wire_layers": {layer for layer, points in
+                            re.findall(r"(?:ROUTED|NEW)\s+(M\d+)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)",
+                                       statement)
+                            if len(re.findall(r"\(", points)) >= 2},
         }
     for statement in statements(section("SPECIALNETS")):
         fields = statement.split()
@@ -159,8 +164,14 @@ def check_outline(check, design, lefs, settings, start):
     core = core_box(design, lefs)
     width = (core[2] - core[0]) / dbu
     height = (core[3] - core[1]) / dbu
-    check.require(abs(width / height - TARGET_ASPECT) <= 0.05 * TARGET_ASPECT,
-                  f"core {width:.1f} x {height:.1f} um is not {TARGET_ASPECT}:1")
+    # the die is what the chip places: 1.6 times as wide as high, to within one site and one row
+    site_width, row_height = min((lef["size"] for name, lef in lefs.items()
+                                  if name.startswith("site:") and lef["size"][1] > 0), key=lambda size: size[1])
+    die_width = (design["die"][2] - design["die"][0]) / dbu
+    die_height = (design["die"][3] - design["die"][1]) / dbu
+    check.require(abs(die_width - TARGET_ASPECT * die_height) <= site_width + 1e-9 or
+                  abs(die_height - die_width / TARGET_ASPECT) <= row_height + 1e-9,
+                  f"die {die_width:.3f} x {die_height:.3f} um is not {TARGET_ASPECT}:1 within one site or row")
     setting = float(settings.get("floorplan(utilization)", 0))
     check.require(abs(setting - TARGET_UTILIZATION) <= 0.005,
                   f"flow settings start from {setting:.1%} utilization, not {TARGET_UTILIZATION:.0%}")
@@ -274,8 +285,11 @@ def check_layers(check, design, settings):
     for name, layers in design["special"].items():
         if name not in ("VDD", "VSS"):
             check.require(not layers & SUPPLY_LAYERS, f"net {name} has special wires on {sorted(layers & SUPPLY_LAYERS)}")
+    low, high = (int(found.group(1)), int(found.group(2))) if found else (1, SIGNAL_TOP)
     for name, net in design["nets"].items():
         check.require(not net["layers"] & SUPPLY_LAYERS, f"signal net {name} is routed on {sorted(net['layers'])}")
+        outside = sorted(layer for layer in net["wire_layers"] if not low <= layer_number(layer) <= high)
+        check.require(not outside, f"signal net {name} has wires on {outside}, outside {signal}")
     for name in ("VDD", "VSS"):
         check.require(SUPPLY_LAYERS <= design["special"].get(name, set()), f"{name} has no M8 and M9 straps")
 

@@ -3,7 +3,8 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ffbp_engine ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 48600 30240 ) ;
+# planted: the die is 1.714:1, not 1.6:1, and scan_in[0] has a wire on M1
+DIEAREA ( 0 0 ) ( 51840 30240 ) ;
 ROW ROW_0 asap7sc7p5t 1350 1350 N DO 850 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1350 1620 FS DO 850 BY 1 STEP 54 0 ;
 COMPONENTS 3 ;
@@ -32,6 +33,7 @@ END SPECIALNETS
 NETS 2 ;
     - par_data[0] ( PIN par_data[0] ) ( u_loader.pin_valid$_DFF_P_ D ) + USE SIGNAL
       + ROUTED M8 ( 42 15000 ) ( 19000 * ) ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_loader.pin_valid$_DFF_P_ SI ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_loader.pin_valid$_DFF_P_ SI ) + USE SIGNAL
+      + ROUTED M1 ( 42 16000 ) ( 19000 * ) ;
 END NETS
 END DESIGN

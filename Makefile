@@ -40,12 +40,12 @@ export THREADS LANES SYNTH_MARGIN_PS DESIGN_TOP BUILD RTL_FILES FUNC_SDC SHIFT_S
 
 include tools/tools.mk
 
-STAGES := floorplan scan_swap slices global_place scan_stitch detail_place clock_tree route finish
+STAGES := floorplan scan_swap slices global_place scan_stitch detail_place clock_tree route eco finish
 SETTINGS := flow/settings.tcl
 SHELL := /bin/bash
 INPUTS := $(BUILD)/inputs
 
-.PHONY: all synth floorplan place clock-tree route finish gds views signoff ci-flow equiv early-def pictures check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan place clock-tree route eco finish gds views signoff ci-flow equiv early-def pictures check-floorplan check-floorplan-bad \
 	slvt slice-report tool-versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -100,8 +100,12 @@ $(INPUTS)/route: FORCE
 	$(call stamp,md5sum $(BUILD)/clock_tree.odb flow/route.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
 		echo '$(FAST_LIBS)'; $(call stage_settings,platform|clock_tree|route|report))
 
+$(INPUTS)/eco: FORCE
+	$(call stamp,md5sum $(BUILD)/route.odb flow/eco.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
+		echo '$(FAST_LIBS)'; $(call stage_settings,platform|clock_tree|route|eco))
+
 $(INPUTS)/finish: FORCE
-	$(call stamp,md5sum $(BUILD)/route.odb flow/finish.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
+	$(call stamp,md5sum $(BUILD)/eco.odb flow/finish.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
 		echo '$(FAST_LIBS)'; $(call stage_settings,platform|finish|report))
 
 # each stamp waits for the stage before it, and only a changed stamp starts the stage
@@ -113,7 +117,8 @@ $(INPUTS)/scan_stitch: | $(BUILD)/global_place.odb
 $(INPUTS)/detail_place: | $(BUILD)/scan_stitch.odb
 $(INPUTS)/clock_tree: | $(BUILD)/detail_place.odb
 $(INPUTS)/route: | $(BUILD)/clock_tree.odb
-$(INPUTS)/finish: | $(BUILD)/route.odb
+$(INPUTS)/eco: | $(BUILD)/route.odb
+$(INPUTS)/finish: | $(BUILD)/eco.odb
 
 $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(INPUTS)/%
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -123,6 +128,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/detail_place.odb slvt slice-report check-floorplan
 clock-tree: $(BUILD)/clock_tree.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 finish: $(BUILD)/finish.odb
 
 # files that the finish stage writes beside its database
@@ -196,6 +202,19 @@ equiv: $(BUILD)/detail_place.odb
 	$(call equiv_job,$(BUILD)/synth/stages,$(BUILD)/equiv/job.yaml)
 	$(call equiv_run,$(BUILD)/equiv)
 
+# the ECO stage on a test case: margins above what the routed design reads, in a folder of its own,
+# must make it size, buffer, legalize and reroute, and leave a legal design that the router's checker passes
+ECO_FORCED := $(BUILD)/eco_forced
+
+.PHONY: eco-forced
+eco-forced: $(BUILD)/route.odb
+	rm -rf $(ECO_FORCED) && mkdir -p $(ECO_FORCED)/logs
+	cp $(BUILD)/route.odb $(BUILD)/route.def $(ECO_FORCED)/
+	export BUILD=$(ECO_FORCED) FLOW_SETTINGS_CASE=tests/cases/eco_forced.tcl && \
+		$(call pnr_run,flow/eco.tcl,$(ECO_FORCED)/logs/eco.log)
+	export BUILD=$(ECO_FORCED) && $(call pnr_run,flow/finish.tcl,$(ECO_FORCED)/logs/finish.log)
+	$(PYTHON) scripts/eco_check.py --eco $(ECO_FORCED)/reports/eco.rpt --finish $(ECO_FORCED)/reports/finish_summary.rpt
+
 # pictures
 pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png $(BUILD)/routed.png
 
@@ -244,7 +263,9 @@ check-own-bad: $(BUILD)/detail_place.odb
 	@awk '/^#/ { print; next } { $$3 += 2700; print }' $(BUILD)/slice_sites.txt > $(BUILD)/slice_sites_shifted.txt
 	@! $(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites_shifted.txt --def $(BUILD)/placed.def \
 		|| { echo "slice_report passed sites ten rows off"; exit 1; }
-	@echo "slvt_share, check_clock and slice_report refused their bad inputs"
+	@! $(PYTHON) scripts/eco_check.py --eco tests/cases/eco_bad/eco.rpt --finish tests/cases/eco_bad/finish_summary.rpt \
+		|| { echo "eco_check passed a bad ECO report"; exit 1; }
+	@echo "slvt_share, check_clock, slice_report and eco_check refused their bad inputs"
 
 .PHONY: check-assertion-bad assertion-bad-write assertion-bad-window assertion-bad-hold
 
@@ -311,6 +332,7 @@ signoff: views
 	bash scripts/xcheck_reset.sh top || failed="$$failed xcheck_reset"; \
 	$(PYTHON) scripts/check_clock.py $(BUILD)/reports/finish_summary.rpt || failed="$$failed check_clock"; \
 	$(call check_floorplan,$(BUILD)/finish.def) || failed="$$failed check_floorplan"; \
+	$(MAKE) --no-print-directory eco-forced || failed="$$failed eco_forced"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; else echo "signoff: all passed"; fi
 
 ci:

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set stage finish
 
-load_corners route
+load_corners eco
 set block [ord::get_db_block]
 
 # the database and DEF go out before extraction, which drops the router's patches

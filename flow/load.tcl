@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] settings.tcl]
+# a test case may change settings on top, in a build folder of its own (make eco-forced)
+if {[info exists ::env(FLOW_SETTINGS_CASE)]} {
+  source $::env(FLOW_SETTINGS_CASE)
+}
 
 set build $::env(BUILD)
 set reports $build/reports

@@ -104,5 +104,11 @@ set route(setup_limit) -20
 set route(fillers) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route(time_limit) 5400
 
+# post-route ECO: the flow's extracted slack has read up to 7.4 ps above sign-off's (runs/route-3.rst),
+# so setup is repaired below 10 ps; hold below 5 ps
+set eco(setup_margin) 10
+set eco(hold_margin) 5
+set eco(max_displacement) 10
+
 # finish
 set finish(physical_cells) {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -216,7 +216,12 @@ eco-forced: $(BUILD)/route.odb
 	$(PYTHON) scripts/eco_check.py --eco $(ECO_FORCED)/reports/eco.rpt --finish $(ECO_FORCED)/reports/finish_summary.rpt
 
 # pictures
-pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png $(BUILD)/routed.png
+pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/congestion.png
+
+# the first global route's edges over capacity, over the die and macros
+$(BUILD)/congestion.png: $(BUILD)/route.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py --def $(BUILD)/placed.def --congestion $(BUILD)/reports/route_congestion.rpt \
+		--lef $(MACRO_LEF) --out $@
 
 $(BUILD)/floorplan.png: $(BUILD)/floorplan.odb
 $(BUILD)/placed.png: $(BUILD)/detail_place.odb

@@ -31,7 +31,7 @@ Each timing view is written in a session of its own, from constraints without th
 Placement and power
 -------------------
 
-The block is a rectangle 1.6 times as wide as high, placed unrotated, so that the parent port faces north towards the memory bridge, the child port faces south onto the image writer, and the descriptor, register, clock, reset and scan pins face west. Signals are on M1 to M7. M8 and M9 carry only the block's power grid, and its supply pins (VDD, VSS) are its M9 straps, which the chip grid joins from above. The top must not route signals over the block on M8 and M9.
+The block is a rectangle 175.392 x 109.62 um, exactly 1.6 times as wide as high (the abstract's SIZE, and the die of the routed database), placed unrotated, so that the parent port faces north towards the memory bridge, the child port faces south onto the image writer, and the descriptor, register, clock, reset and scan pins face west. Signal wires run on M2 to M7. M1 holds the cells' pins and, with M2, the VDD and VSS rails along the rows; signals reach M1 only through the vias onto cell pins, and no signal wire runs on M1. M8 and M9 carry only the block's power grid, and its supply pins (VDD, VSS) are its M9 straps, which the chip grid joins from above. The top must not route signals over the block on M8 and M9.
 
 The static IR drop limit of 3% is shared out between the levels, because the drops of the chip grid and of the block grid add. The block's own share is measured from its M9 pins with 2 mW counted for each SRAM macro, an estimate, since the macro views carry no power model of their own.
 

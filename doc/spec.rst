@@ -170,10 +170,20 @@ Scan is full. Flip-flops are replaced by the kit's scan flip-flops after the flo
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 times as wide as high, set at RTL freeze from 54% starting utilization (cells and macros over the core), and it does not grow. The first synthesis counted 70,895 cells with four lanes and 54,438 with three, so LANES is 3, the count nearest the planned 52,000. With 8,327.5 um^2 of synthesized cells at RTL freeze and 6 x 8.36 x 33.6 = 1,685.4 um^2 of macros, the core is (8,327.5 + 1,685.4) / 0.54 = 18,542 um^2, which gives 172.152 x 107.73 um once the height is snapped to whole rows (run route-2 in runs/). This outline is now fixed in the flow's settings. The die adds a margin of 1.35 um on each side, 174.852 x 110.43 um.
+The outline is a rectangle 1.6 times as wide as high, and it does not grow. The die is what the chip places (the abstract's SIZE), so the ratio holds for the die. The first synthesis counted 70,895 cells with four lanes and 54,438 with three, so LANES is 3, the count nearest the planned 52,000.
+
+At RTL freeze (run route-2 in runs/) the outline came from 54% starting utilization: with 8,327.5 um^2 of synthesized cells and 6 x 8.36 x 33.6 = 1,685.4 um^2 of macros, the core was (8,327.5 + 1,685.4) / 0.54 = 18,542 um^2, 172.152 x 107.73 um once snapped to whole rows, and the die, 1.35 um larger on each side, 174.852 x 110.43 um = 19,309 um^2. That die is 1.583:1, because the ratio had been applied to the core. The specification's limits keep 19,309 um^2 as the most the die may take.
+
+The die is now derived once, here, and fixed in the flow's settings:
+
+- Its height is the tallest whole number of rows (0.27 um) for which a die 1.6 times as wide stays within 19,309 um^2: 1.6 h^2 <= 19,309 gives h <= 109.855 um, so 406 rows, h = 109.62 um.
+- Its width is 1.6 x 109.62 = 175.392 um, exactly 3,248 sites of 0.054 um, so the die is 1.6:1 exactly, 175.392 x 109.62 um = 19,226.5 um^2.
+- The core is the die less a margin of 1.35 um (25 sites, 5 rows) on each side: 172.692 x 106.92 um = 18,464.2 um^2, 3,198 sites by 396 rows. It starts at 54.2% utilization with the cell area frozen at RTL freeze, and at 54.5% with the 8,372.1 um^2 that synthesis gives for the RTL of befddad (run route-5).
+
+The floorplan script checks that the die and core are whole sites and rows and that the die is 1.6:1 to within one site, and the floorplan check holds the DEF's die to 1.6:1 within one site or one row. Pins, straps, macro stacks, slices, scan bands and the clock trunk are placed from the core and die that the database gives, not from coordinates.
 
 - A band about 6 um deep along the north edge holds the parent pin registers (256 data bits and valid) and the ``par_ready`` logic, under the 258 north pins, which are spread over the width of the lanes. The north input has 320 ps for buffer, wire and setup, so these registers sit at their pins.
-- Lane l occupies a column of (172.15 - 16.2) / 3, about 52 um, beside a west strip of 16.2 um. Its two macros stand in a stack on the column's west side below the north band: bank E on top, mirrored (MY) so that its pins face east, and bank O below it, turned (R180) so that its pins also face east. The stack is 2 x 33.6 = 67.2 um tall. The macros' read data pins lie at the ends of their pin edges that meet in the middle of the stack, and their write data and address pins within 19 um of that line, so all the lane's ring traffic gathers at the middle of the stack, where the bank select and the interpolator sit.
+- Lane l occupies a column of (172.692 - 16.2) / 3 = 52.164 um, beside a west strip of 16.2 um. Its two macros stand in a stack on the column's west side below the north band: bank E on top, mirrored (MY) so that its pins face east, and bank O below it, turned (R180) so that its pins also face east. The stack is 2 x 33.6 = 67.2 um tall. The macros' read data pins lie at the ends of their pin edges that meet in the middle of the stack, and their write data and address pins within 19 um of that line, so all the lane's ring traffic gathers at the middle of the stack, where the bank select and the interpolator sit.
 - The slice region, about 40 x 67 um, lies east of the stack. It holds the staging register beside the write data pins, the ring read and interpolator at the middle, and the range generator and square root above and below them beside the address pins. The phase multiply, rotator and pair accumulator continue below the stack in the same column.
 - A strip about 16 um wide along the west edge holds the AHB-Lite registers, the crossings, the descriptor sequencer and the reset and scan control, under the west pins.
 - A band along the south edge holds the output packer and the child pin registers.
@@ -183,7 +193,9 @@ A placement script places each lane's range, square-root, interpolator and rotat
 Power grid
 ----------
 
-Rails run on M1 and M2. Straps run on M5 and M6 over the core and over the macros, whose supply pins are on M4, and on M8 and M9. M8 and M9 carry power only, and the block's supply pins are its M9 straps. Signals use M1 to M7. Static IR drop is at most 3% of each rail, counting 2 mW for each macro (an estimate, since the macro views are abstract).
+Rails run on M1 and M2 along the rows. Straps run on M5, M6 and M7 over the core and over the macros, whose supply pins are on M4, and on M8 and M9 over the whole core. M8 and M9 carry power only, and the block's supply pins are its M9 straps.
+
+Signal wires run on M2 to M7; clock nets on M4 to M7, the ``core_clk`` trunk on M5 and M6. M1 holds the cells' pins and, with M2, the rails: a signal reaches M1 only through the via onto a cell pin, and no signal wire runs on M1. The floorplan check holds every net of the routed DEF to this, counting the layers of its wire segments apart from its vias. Static IR drop is at most 3% of each rail, counting 2 mW for each macro (an estimate, since the macro views are abstract).
 
 Clock
 -----

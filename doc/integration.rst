@@ -38,7 +38,7 @@ The static IR drop limit of 3% is shared out between the levels, because the dro
 Clocks and resets
 -----------------
 
-``core_clk`` and ``fab_clk`` are asynchronous to each other and each has its own tree inside the block. At the routed design of run route-4, core_clk reaches the registers 294 ps after its pin at SS and 179 ps at FF, with a spread of 28 ps, and fab_clk 82 ps and 47 ps. The top balances its clock to the block's pins with the insertion delays of the timing views. Both resets are synchronous and are registered at the pins, so each must come from its own clock's domain and meet the input budget of its port. ``fab_rst_n`` also resets the AHB address-phase registers without a register between, so that a transfer at the first edge after the reset is taken. It has the same 1.0 ns input budget as the bus signals.
+``core_clk`` and ``fab_clk`` are asynchronous to each other and each has its own tree inside the block. At the routed design of run route-5, core_clk reaches the registers 303 ps after its pin at SS and 185 ps at FF, with a spread of 32 ps at SS, and fab_clk 83 ps and 48 ps. The top balances its clock to the block's pins with the insertion delays of the timing views. Both resets are synchronous and are registered at the pins, so each must come from its own clock's domain and meet the input budget of its port. ``fab_rst_n`` also resets the AHB address-phase registers without a register between, so that a transfer at the first edge after the reset is taken. It has the same 1.0 ns input budget as the bus signals.
 
 Sources after an abort
 ----------------------
@@ -53,4 +53,4 @@ The block meets the port budgets of :doc:`spec` from the mean clock arrival at i
 Test
 ----
 
-In functional mode ``scan_en`` is held low. In shift mode both clocks run at 10 ns with ``scan_en`` high. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 207 ``fab_clk`` registers and chains 1 to 7 about 1,570 ``core_clk`` registers each (run route-4), and the chains do not invert between input and output except where their length is odd. ``scripts/scan_shift.sh`` lists the lengths and polarities of a given netlist.
+In functional mode ``scan_en`` is held low. In shift mode both clocks run at 10 ns with ``scan_en`` high. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds the 207 ``fab_clk`` registers and chains 1 to 7 about 1,570 ``core_clk`` registers each (run route-5), and the chains do not invert between input and output except where their length is odd. ``scripts/scan_shift.sh`` lists the lengths and polarities of a given netlist.

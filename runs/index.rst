@@ -126,3 +126,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 9,668
      - 63,111
+   * - :doc:`route-5`
+     - dc50229
+     - 1.6:1 die, ECO stage (nothing to repair), routed, GDS, views, SIGNOFF PASS
+     - +24.1
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,711
+     - 63,727

@@ -132,7 +132,7 @@ eco: $(BUILD)/eco.odb
 finish: $(BUILD)/finish.odb
 
 # files that the finish stage writes beside its database
-$(addprefix $(BUILD)/finish.,def v spef sdc lef): $(BUILD)/finish.odb ;
+$(addprefix $(BUILD)/finish.,def v spef lef) $(BUILD)/finish_func.sdc $(BUILD)/finish_shift.sdc: $(BUILD)/finish.odb ;
 
 # gds: the cells' own layouts; the macro's kit view has none, so its cell stays empty
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -147,11 +147,24 @@ $(GDS): $(BUILD)/finish.def flow/gds.py
 
 # hand-off views: abstract, timing models at both corners, netlist, parasitics and constraints
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_TOP),.lef _ss.lib _ff.lib .v .spef .sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_TOP),.lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
 
-views: $(VIEW_FILES) $(GDS)
+views: $(VIEW_FILES) $(GDS) $(VIEWS)/report.txt
+
+# the views read as an integrator would (doc/integration.rst); a view that contradicts the design fails
+$(VIEWS)/report.txt: $(VIEW_FILES) $(BUILD)/finish.def scripts/view_report.py signoff/$(DESIGN_TOP).toml
+	$(PYTHON) scripts/view_report.py --lef $(VIEWS)/$(DESIGN_TOP).lef --die $(BUILD)/finish.def \
+		--netlist $(VIEWS)/$(DESIGN_TOP).v --lib ss=$(VIEWS)/$(DESIGN_TOP)_ss.lib ff=$(VIEWS)/$(DESIGN_TOP)_ff.lib \
+		--sdc func=$(VIEWS)/$(DESIGN_TOP)_func.sdc=$(FUNC_SDC) shift=$(VIEWS)/$(DESIGN_TOP)_shift.sdc=$(SHIFT_SDC) \
+		--config signoff/$(DESIGN_TOP).toml > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	tail -1 $@
 
 $(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/finish.%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/finish_%.sdc
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -278,7 +291,12 @@ check-own-bad: $(BUILD)/detail_place.odb
 		|| { echo "slice_report passed sites ten rows off"; exit 1; }
 	@! $(PYTHON) scripts/eco_check.py --eco tests/cases/eco_bad/eco.rpt --finish tests/cases/eco_bad/finish_summary.rpt \
 		|| { echo "eco_check passed a bad ECO report"; exit 1; }
-	@echo "slvt_share, check_clock, slice_report and eco_check refused their bad inputs"
+	@! $(PYTHON) scripts/view_report.py --lef tests/cases/views_bad/ffbp_engine.lef \
+		--die tests/cases/views_bad/ffbp_engine.def --netlist tests/cases/views_bad/ffbp_engine.v \
+		--lib ss=tests/cases/views_bad/ffbp_engine_ss.lib \
+		--sdc func=tests/cases/views_bad/view.sdc=tests/cases/views_bad/committed.sdc \
+		--config tests/cases/views_bad/config.toml > $(BUILD)/views_bad.txt || { echo "view_report passed bad views"; exit 1; }
+	@echo "slvt_share, check_clock, slice_report, eco_check and view_report refused their bad inputs"
 
 .PHONY: check-assertion-bad assertion-bad-write assertion-bad-window assertion-bad-hold
 

@@ -26,7 +26,8 @@ write_spef $build/$stage.spef
 read_spef -name routed $build/$stage.spef
 set ::clock_tree_built 1
 read_modes routed
-write_sdc -mode func $build/$stage.sdc
+write_sdc -mode func $build/${stage}_func.sdc
+write_sdc -mode shift $build/${stage}_shift.sdc
 
 # timing
 set count $report(path_count)

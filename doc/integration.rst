@@ -6,7 +6,7 @@ Integration notes
 Views
 -----
 
-``make views`` builds the hand-off views from the routed database. They are not committed, so a clean checkout rebuilds them.
+``make views`` builds the hand-off views from the signed-off routed database. They are not committed, so a clean checkout rebuilds them; the release run (runs/release-1.0.rst) did so from an empty build folder.
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +23,73 @@ Views
      - ``build/flow/views/ffbp_engine.v``
    * - parasitics
      - ``build/flow/views/ffbp_engine.spef``
-   * - constraints
-     - ``build/flow/views/ffbp_engine.sdc``, and the committed ``constraints/ffbp_engine_func.sdc`` and ``constraints/ffbp_engine_shift.sdc``
+   * - constraints, both modes
+     - ``build/flow/views/ffbp_engine_func.sdc``, ``build/flow/views/ffbp_engine_shift.sdc``, written by the router's timer from the committed ``constraints/ffbp_engine_func.sdc`` and ``constraints/ffbp_engine_shift.sdc``
+   * - what was read in the views
+     - ``build/flow/views/report.txt``, written by ``scripts/view_report.py``
 
 Each timing view is written in a session of its own, from constraints without the port driving cells, so that the fast view carries the fast clock-to-output and the views do not count the top's drivers twice.
+
+``make views`` ends by reading the views as an integrator would (``scripts/view_report.py``), and fails where a view contradicts the design: a port missing from the abstract or a timing view, a pin off its edge or on M8 or M9, a size that is not the die or not 1.6:1, a clock pin that is not marked a clock, a functional port without an arc, or a mode whose constraints view differs from the committed file in its clocks, uncertainties, case analysis, derates or exceptions. It is shown failing on planted faults in ``make check-own-bad`` (``tests/cases/views_bad``). What follows was read by that script and by hand in the views of the release run.
+
+Abstract. The SIZE is 175.392 x 109.62 um, 1.600:1, and equals the die of the routed database. Its 585 signal pins are the netlist's ports. The 257 parent inputs and ``par_ready`` lie on the north edge on M5, the 146 child outputs and ``chd_ready`` on the south edge on M5, and all others on the west edge on M4: the descriptor port and ``core_rst_n`` (66 inputs, ``dsc_ready``), the AHB-Lite port and ``fab_rst_n`` (60 inputs, 34 outputs), both clocks, and the scan ports (``scan_en`` and eight ``scan_in``, eight ``scan_out``), as doc/interface.rst gives. VDD and VSS are each 16 straps on M9 and nothing else. The obstruction covers the whole outline on M1 to M9 and on the threshold layers, so the top routes nothing over the block, and reaches the supplies only at the M9 pin shapes; M8 and M9 hold only these supply pins and the obstruction.
+
+Layout. The GDS has one top cell, ``ffbp_engine``, whose extent is the die, with the kit's standard cells and six instances of ``fakeregfile_128x64``. That cell is empty: the kit ships the memory as an abstract (LEF and a typical Liberty view) with no layout, so the GDS holds no shapes for the macros, and the chip's GDS must take the memories' layout from wherever the real memory comes from. Everything else, the cells' layouts, the signal wiring on M2 to M7 and the grid up to M9, is in the block's GDS.
+
+Timing views. Each Liberty view has all 585 ports, ``core_clk`` and ``fab_clk`` marked as clocks, the clock tree paths that give the insertion delay, the minimum period, and setup and hold arcs at every input and clock-to-output arcs at every output that the design reads or drives; the 34 ports without an arc are ``scan_en`` and the eight ``scan_in``, held by case analysis in the functional mode that the views are written in, and the 25 unread inputs and constant outputs that sign-off's configuration lists (``ahb_hburst``, ``ahb_hprot``, ``ahb_htrans[0]``, ``ahb_hwdata[31:24]``, ``dsc_data[63]`` and ``ahb_hrdata[31:24]``). The table reads each arc at 20 ps of slew at the clock and data pins and 10 fF of load, in ps from the edge at the block's clock pin, and takes the worst pin of each group. The left-outside column is what the view leaves to the top from the midpoint of its clock tree paths, which the top balances its own registers to: the period less the setup and that insertion for inputs, the period less the clock-to-output plus that insertion for outputs.
+
+.. list-table:: Port arcs of the timing views of the release run
+   :header-rows: 1
+
+   * - port group (budget outside)
+     - SS: setup / hold at the inputs, clock to output
+     - SS: left outside, in, out
+     - FF: setup / hold at the inputs, clock to output
+     - FF: left outside, in, out
+   * - parent (650 ps)
+     - -16 / +215 ps, 485 to 522 ps
+     - 736, 757 ps
+     - -47 / +133 ps, 293 to 305 ps
+     - 875, 867 ps
+   * - child (450 ps)
+     - +135 / +186 ps, 410 to 621 ps
+     - 586, 658 ps
+     - +53 / +122 ps, 238 to 338 ps
+     - 775, 835 ps
+   * - descriptors (500 ps)
+     - +27 / +198 ps, 446 to 483 ps
+     - 694, 796 ps
+     - -27 / +134 ps, 268 to 279 ps
+     - 854, 893 ps
+   * - AHB-Lite (1.0 ns, 2.5 ns period)
+     - +452 / +11 ps, 264 to 578 ps
+     - 1,972, 1,998 ps
+     - +225 / +14 ps, 140 to 286 ps
+     - 2,229, 2,260 ps
+
+.. list-table:: Clock insertion in the timing views (clock tree paths, least to latest)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - FF
+   * - core_clk
+     - 228 to 331 ps
+     - 134 to 211 ps
+   * - fab_clk
+     - 71 to 81 ps
+     - 43 to 49 ps
+
+Every hold figure is smaller than the insertion, so no input needs any delay outside the block for hold. At SS the views leave every group more than its budget, the least being 86 ps more on the parent inputs. Sign-off judges the same budgets with the clock uncertainty (30 ps setup on core_clk, 75 ps on fab_clk), 5% on-chip variation, the BUFx2 driver and the mean arrival of the registers themselves, which the views do not carry, and found the least margin on the parent inputs: 24.1 ps of setup slack at SS from ``par_data[58]`` (run route-5). The model's minimum period is 973 ps for core_clk at SS and 560 ps at FF.
+
+Constraints. In each mode the view written by the router's timer and the committed constraints hold the same two clocks and periods (1.0 and 2.5 ns in func, 10 ns each in shift), the same setup and hold uncertainties, the same case analysis (func: ``scan_en`` and every ``scan_in`` at 0; shift: ``scan_en`` at 1), the same derates (5% on cells and nets, 10% on the macro's typical view), and the same exceptions, each of which has its reason beside it in the committed file: a max delay of one core period (func) or one shift period (shift) with the clock latency ignored between the two clocks, whose crossings are synchronized, held or Gray-coded; no hold check between the two clocks, which have no fixed phase; and in func only, no timing to ``scan_out``, which nothing receives outside the shift mode. The port delays of the committed files are placed at the mean clock arrival of the registers by sign-off's helper, so the views hold them as numbers against a reference register pin, which the script does not compare.
 
 Placement and power
 -------------------
 
 The block is a rectangle 175.392 x 109.62 um, exactly 1.6 times as wide as high (the abstract's SIZE, and the die of the routed database), placed unrotated, so that the parent port faces north towards the memory bridge, the child port faces south onto the image writer, and the descriptor, register, clock, reset and scan pins face west. Signal wires run on M2 to M7. M1 holds the cells' pins and, with M2, the VDD and VSS rails along the rows; signals reach M1 only through the vias onto cell pins, and no signal wire runs on M1. M8 and M9 carry only the block's power grid, and its supply pins (VDD, VSS) are its M9 straps, which the chip grid joins from above. The top must not route signals over the block on M8 and M9.
+
+Each lane's range, square-root, interpolator, ring read, staging and rotator registers are placed in bit-ordered slices beside and below the lane's macro stack by ``flow/slices.tcl``, and ``scripts/slice_report.py`` measures the routed database against their sites; doc/spec.rst (Slice placement) describes both. In run route-5, 99.0% of the 5,766 slice registers lay within two rows of their sites (lanes 0, 1 and 2: 99.2%, 98.9%, 98.8%; target 95%), as runs/slices-route-5.txt records.
 
 The static IR drop limit of 3% is shared out between the levels, because the drops of the chip grid and of the block grid add. The block's own share is measured from its M9 pins with 2 mW counted for each SRAM macro, an estimate, since the macro views carry no power model of their own.
 

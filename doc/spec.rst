@@ -184,11 +184,16 @@ The floorplan script checks that the die and core are whole sites and rows and t
 
 - A band about 6 um deep along the north edge holds the parent pin registers (256 data bits and valid) and the ``par_ready`` logic, under the 258 north pins, which are spread over the width of the lanes. The north input has 320 ps for buffer, wire and setup, so these registers sit at their pins.
 - Lane l occupies a column of (172.692 - 16.2) / 3 = 52.164 um, beside a west strip of 16.2 um. Its two macros stand in a stack on the column's west side below the north band: bank E on top, mirrored (MY) so that its pins face east, and bank O below it, turned (R180) so that its pins also face east. The stack is 2 x 33.6 = 67.2 um tall. The macros' read data pins lie at the ends of their pin edges that meet in the middle of the stack, and their write data and address pins within 19 um of that line, so all the lane's ring traffic gathers at the middle of the stack, where the bank select and the interpolator sit.
-- The slice region, about 40 x 67 um, lies east of the stack. It holds the staging register beside the write data pins, the ring read and interpolator at the middle, and the range generator and square root above and below them beside the address pins. The phase multiply, rotator and pair accumulator continue below the stack in the same column.
+- The slice region lies east of the stack, from the stack's halo to the column's east edge. Beside the stack, top to bottom, it holds the range generator, the staging register of bank E beside its write data pins, the ring read registers centred on the middle of the stack, the interpolator and the staging register of bank O. The square root, which does not fit beside the stack as well, and the rotator (phase multiply, rotation and pair accumulator) follow below the stack in the same column.
 - A strip about 16 um wide along the west edge holds the AHB-Lite registers, the crossings, the descriptor sequencer and the reset and scan control, under the west pins.
 - A band along the south edge holds the output packer and the child pin registers.
 
-A placement script places each lane's range, square-root, interpolator and rotator registers in bit-ordered slices, bit position down the rows and pipeline stage across, and writes their sites to a file. Its report counts the registers that lie within two rows of their sites in the routed database, and at least 95% must.
+Slice placement
+~~~~~~~~~~~~~~~
+
+``flow/slices.tcl`` runs after the scan swap and before global placement. For each lane it takes the registers of the range generator (``u_range``), the square root (``u_sqrt``), the interpolator (``u_interp``), the rotator (``u_rotator``), the ring read (the lane's ``rd_`` registers) and the lane's staging words in the parent loader, which it splits by the macro whose write data each word feeds. Each register vector becomes a column with bit 0 in the top row and bit i i rows down; the columns of a unit are ordered by pipeline depth, counted from the slice registers in each vector's fan-in, and spaced so that the flops fill 55% of the sites (``slices(density)``); a vector of more than 32 bits (``slices(max_rows)``) is cut into columns of at most 32. The units are laid east of the stack in the order above, and below the stack where they do not fit beside it. Each register goes to the nearest free site, and the script fails if more than 5% find none. It writes every register's site to ``slice_sites.txt`` in the build folder, and the clock tree stage sets those registers FIRM, so that tree and repair cells fit around them.
+
+``scripts/slice_report.py`` measures a placed or routed DEF against that file: a register counts as placed if it lies within two rows (0.54 um) of its site, by the larger of its x and y distance, and at least 95% must. ``make place`` runs it on the placed design and ``make signoff`` on the routed one. In run route-5 the script placed all 5,766 registers at their sites (33 rows beside the stack for each unit there, 33 rows for the square root and 56 for the rotator below it), and in the routed database 5,706 (99.0%) lay within two rows: 1,907 of 1,922 in lane 0 (99.2%), 1,900 in lane 1 (98.9%) and 1,899 in lane 2 (98.8%), with a median shift of one site (0.054 um). The lowest unit is the range generator of lane 1, at 95.8%. runs/slices-route-5.txt holds the routed report.
 
 Power grid
 ----------

@@ -65,6 +65,10 @@ def main():
     print(f"{'lane':>4}  {'unit':<14}{'registers':>10}{'within reach':>14}{'share':>8}")
     for key in sorted(count):
         print(f"{key[0]:>4}  {key[1]:<14}{count[key]:>10}{near[key]:>14}{100.0 * near[key] / count[key]:>7.1f}%")
+    for lane in sorted({key[0] for key in count}):
+        lane_count = sum(value for key, value in count.items() if key[0] == lane)
+        lane_near = sum(value for key, value in near.items() if key[0] == lane)
+        print(f"{lane:>4}  {'all':<14}{lane_count:>10}{lane_near:>14}{100.0 * lane_near / lane_count:>7.1f}%")
     total = sum(count.values())
     within = sum(near.values())
     share = 100.0 * within / total if total else 0.0

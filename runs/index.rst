@@ -136,3 +136,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 9,711
      - 63,727
+   * - :doc:`release-1.0`
+     - e0f9c6a
+     - release 1.0 from a clean checkout, routed, GDS, views, SIGNOFF PASS with --release and the record check
+     - +24.1
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,711
+     - 63,727

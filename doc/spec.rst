@@ -66,8 +66,43 @@ The reference model (``model/ffbp_model.py``) defines every operation on raw int
 3. The square root computes q = floor(sqrt(4 x)), one bit more than the result, and returns (q + 1) / 2 rounded down, saturated to 22 bits. This is the root rounded to nearest, because an exact tie cannot occur: (m + 1/2)^2 is never a whole number of 2^-16 units.
 4. The interpolator forms 256 s[n] + f (s[n+1] - s[n]) for I and Q and rounds it by 8 bits.
 5. The phase is (r_p - r) times the scale, rounded by 8 bits, modulo 2^16.
-6. The rotator folds the phase to the nearest quarter turn, q = (phase + 2000h) / 4000h modulo 4, and rotates the sample by q quarter turns exactly. The residual angle, within one eighth of a turn, is removed by 16 micro-rotations on values with 4 guard bits and an angle in 2^-20 turn. Micro-rotation i shifts by i bits and uses the constant atan(2^-i) in 2^-20 turn, rounded. The result is multiplied by 39797 (2^16 divided by the gain of 16 micro-rotations, rounded), rounded by 20 bits and saturated.
+6. The rotator folds the phase to the nearest quarter turn, q = (phase + 2000h) / 4000h modulo 4, and rotates the sample by q quarter turns exactly. The residual angle, within one eighth of a turn, is removed by 16 micro-rotations on values with 4 guard bits and an angle in 2^-20 turn. Micro-rotation i shifts by i bits and uses the constant atan(2^-i) in 2^-20 turn, rounded. The result is multiplied by 39797 (2^16 divided by the gain of 16 micro-rotations, rounded), rounded by 20 bits and saturated. In release 1.1 a saturation of the I or the Q part sets SATURATED (see Saturation flag).
 7. The pair accumulator adds the two rotated contributions and rounds the sum by one bit.
+
+Saturation flag
+---------------
+
+Release 1.1 adds STATUS.SATURATED (:doc:`interface`). The flag is raised by the gain stage of the rotator alone, because the interpolator's result lies between two samples and the pair accumulator halves its sum, so neither can leave the sample range.
+
+The gain stage computes round(39797 x / 2^20), ties to even, from the last micro-rotation value x of each part (22 bits), so its result rises with x. Saturation is therefore decided on x itself, without the multiplier:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x
+     - 39797 x / 2^20
+     - rounded
+     - saturates
+   * - 863,361
+     - 32,767.47
+     - 32,767
+     - no
+   * - 863,362
+     - 32,767.50
+     - 32,768
+     - yes
+   * - -863,388
+     - -32,768.49
+     - -32,768
+     - no
+   * - -863,389
+     - -32,768.53
+     - -32,769
+     - yes
+
+So a part saturates when x >= 863,362 or x <= -863,389. No rounding tie falls on either boundary. A tie needs 39797 x to be an odd multiple of 2^19, and because 39797 is odd, x must then be an odd multiple of 2^19 (a magnitude of 524,288 or 1,572,864).
+
+Each lane registers a saturation event in the cycle after a valid contribution leaves the last micro-rotation stage with either part past its constant, as it registers NEGATIVE_RADICAND and WINDOW_ERROR. A bubble or a held slot never raises it. The descriptor sequencer keeps a sticky flag beside DONE and the error flags, set while the stage runs when any lane's event is 1, and cleared by a core reset and at the start of a stage. The flag reaches STATUS bit 7 through its own two-flop synchronizer.
 
 Stage check
 -----------
@@ -154,7 +189,7 @@ Clocks, resets and test
    * - stage registers R0 to SCALE
      - fab to core
      - held data, copied at the synchronized rising edge of ENABLE; writes are refused while ENABLE is 1
-   * - STATUS bits 0 to 6
+   * - STATUS bits 0 to 6, and bit 7 in release 1.1
      - core to fab
      - two-flop synchronizer on each level
    * - BEAMS_DONE

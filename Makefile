@@ -139,43 +139,48 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS := $(BUILD)/$(DESIGN_TOP).gds
 
-gds: $(GDS)
-
-$(GDS): $(BUILD)/finish.def flow/gds.py
-	$(PYTHON) flow/gds.py --def $(BUILD)/finish.def --tech $(KLAYOUT_TECH) --lef $(LEFS) --gds $(CELL_GDS) \
-		--empty '$(MACRO_CELL)' --out $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -5 $(BUILD)/logs/gds.log; exit 1; }
-
 # hand-off views: abstract, timing models at both corners, netlist, parasitics and constraints
 VIEWS := $(BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN_TOP),.lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+view_files = $(addprefix $(1)/views/$(DESIGN_TOP),.lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+VIEW_FILES := $(call view_files,$(BUILD))
 
+gds: $(GDS)
 views: $(VIEW_FILES) $(GDS) $(VIEWS)/report.txt
 
+# gds and views of a finished database in folder $(1), read against sign-off configuration $(2)
+define flow_outputs
+$(1)/$(DESIGN_TOP).gds: $(1)/finish.def flow/gds.py
+	$$(PYTHON) flow/gds.py --def $(1)/finish.def --tech $$(KLAYOUT_TECH) --lef $$(LEFS) --gds $$(CELL_GDS) \
+		--empty '$$(MACRO_CELL)' --out $$@ > $(1)/logs/gds.log 2>&1 || { tail -5 $(1)/logs/gds.log; exit 1; }
+
 # the views read as an integrator would (doc/integration.rst); a view that contradicts the design fails
-$(VIEWS)/report.txt: $(VIEW_FILES) $(BUILD)/finish.def scripts/view_report.py signoff/$(DESIGN_TOP).toml
-	$(PYTHON) scripts/view_report.py --lef $(VIEWS)/$(DESIGN_TOP).lef --die $(BUILD)/finish.def \
-		--netlist $(VIEWS)/$(DESIGN_TOP).v --lib ss=$(VIEWS)/$(DESIGN_TOP)_ss.lib ff=$(VIEWS)/$(DESIGN_TOP)_ff.lib \
-		--sdc func=$(VIEWS)/$(DESIGN_TOP)_func.sdc=$(FUNC_SDC) shift=$(VIEWS)/$(DESIGN_TOP)_shift.sdc=$(SHIFT_SDC) \
-		--config signoff/$(DESIGN_TOP).toml > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
-	mv $@.new $@
-	tail -1 $@
+$(1)/views/report.txt: $(call view_files,$(1)) $(1)/finish.def scripts/view_report.py $(2)
+	$$(PYTHON) scripts/view_report.py --lef $(1)/views/$(DESIGN_TOP).lef --die $(1)/finish.def \
+		--netlist $(1)/views/$(DESIGN_TOP).v --lib ss=$(1)/views/$(DESIGN_TOP)_ss.lib ff=$(1)/views/$(DESIGN_TOP)_ff.lib \
+		--sdc func=$(1)/views/$(DESIGN_TOP)_func.sdc=$$(FUNC_SDC) shift=$(1)/views/$(DESIGN_TOP)_shift.sdc=$$(SHIFT_SDC) \
+		--config $(2) > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
+	mv $$@.new $$@
+	tail -1 $$@
 
-$(VIEWS)/$(DESIGN_TOP).%: $(BUILD)/finish.%
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(1)/views/$(DESIGN_TOP).%: $(1)/finish.%
+	@mkdir -p $(1)/views
+	cp $$< $$@
 
-$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(BUILD)/finish_%.sdc
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(1)/views/$(DESIGN_TOP)_%.sdc: $(1)/finish_%.sdc
+	@mkdir -p $(1)/views
+	cp $$< $$@
 
 # the models' constraints leave out the input drivers, which would be counted into every arc
-$(VIEWS)/model.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
+$(1)/views/model.sdc: $$(FUNC_SDC)
+	@mkdir -p $(1)/views
+	grep -v '^set_driving_cell' $$< > $$@
 
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(BUILD)/finish.odb $(VIEWS)/model.sdc flow/views.tcl $(flow_corners)
-	export VIEW_CORNER=$* VIEW_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/model.sdc && \
-		$(call pnr_run,flow/views.tcl,$(BUILD)/logs/views_$*.log)
+$(1)/views/$(DESIGN_TOP)_%.lib: $(1)/finish.odb $(1)/views/model.sdc flow/views.tcl $$(flow_corners)
+	export BUILD=$(1) VIEW_CORNER=$$* VIEW_DIR=$(1)/views VIEW_SDC=$(1)/views/model.sdc && \
+		$$(call pnr_run,flow/views.tcl,$(1)/logs/views_$$*.log)
+endef
+
+$(eval $(call flow_outputs,$(BUILD),signoff/$(DESIGN_TOP).toml))
 
 LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --start-def $(BUILD)/floorplan.def \
@@ -348,26 +353,122 @@ signoff-function:
 signoff-early: $(BUILD)/detail_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/placed.def --out build/signoff/early
 
-# the whole sign-off on the routed design, then the own checks; every step runs, and any failure fails
+# the whole sign-off on the routed design, then the own checks; every step runs, and any failure fails.
+# Release 1.0 is signed off first, then ECO 1 on its own database, under the same arguments.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 
-signoff: views
+# own checks of a finished database in folder $(1), with the rtl of folder $(2); names end in $(3)
+define own_checks
+	bash scripts/scan_shift.sh --report $(1)/reports/scan_chains.rpt $(1)/finish.v || failed="$$failed scan_shift$(3)"; \
+	$(PYTHON) scripts/slvt_share.py $(1)/finish.def || failed="$$failed slvt_share$(3)"; \
+	$(PYTHON) scripts/slice_report.py --sites $(1)/slice_sites.txt --def $(1)/finish.def \
+		| tee $(1)/reports/slices_routed.rpt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed slice_report$(3)"; \
+	bash $(2)/scripts/xcheck_reset.sh top || failed="$$failed xcheck_reset$(3)"; \
+	$(PYTHON) scripts/check_clock.py $(1)/reports/finish_summary.rpt || failed="$$failed check_clock$(3)"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(1)/finish.def --start-def $(BUILD)/floorplan.def \
+		--settings $(SETTINGS) --require-scan --lef $(LEFS) || failed="$$failed check_floorplan$(3)";
+endef
+
+signoff: views eco1-views eco1-checks
 	@failed=""; \
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 		|| failed="$$failed signoff"; \
-	bash scripts/scan_shift.sh --report $(BUILD)/reports/scan_chains.rpt $(BUILD)/finish.v || failed="$$failed scan_shift"; \
-	$(PYTHON) scripts/slvt_share.py $(BUILD)/finish.def || failed="$$failed slvt_share"; \
-	$(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites.txt --def $(BUILD)/finish.def \
-		| tee $(BUILD)/reports/slices_routed.rpt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed slice_report"; \
-	bash scripts/xcheck_reset.sh top || failed="$$failed xcheck_reset"; \
-	$(PYTHON) scripts/check_clock.py $(BUILD)/reports/finish_summary.rpt || failed="$$failed check_clock"; \
-	$(call check_floorplan,$(BUILD)/finish.def) || failed="$$failed check_floorplan"; \
+	$(call own_checks,$(BUILD),.,) \
 	$(MAKE) --no-print-directory eco-forced || failed="$$failed eco_forced"; \
+	signoff run signoff/$(DESIGN_TOP)_eco1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_eco1 $(SIGNOFF_ARGS) \
+		|| failed="$$failed signoff_eco1"; \
+	$(call own_checks,$(ECO1_FLOW),$(ECO1)/src,_eco1) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; else echo "signoff: all passed"; fi
 
 ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
+
+# ECO 1 (release 1.1): the patched sources in a copy, which the ECO's bench, synthesis and sign-off read
+ECO1 := build/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_SOURCE_DIRS := rtl model tb tests tools scripts design.json
+
+.PHONY: eco1-src eco1-bench eco1-model
+
+eco1-src: $(ECO1)/src.done
+
+$(ECO1)/inputs/src: FORCE
+	$(call stamp,find $(ECO1_SOURCE_DIRS) -type f | LC_ALL=C sort | xargs md5sum; md5sum $(ECO1_PATCHES) scripts/eco_source.sh)
+
+$(ECO1)/src.done: $(ECO1)/inputs/src
+	bash scripts/eco_source.sh $(ECO1) $(ECO1_PATCHES)
+	touch $@
+
+# reference synthesis of the patched rtl, the netlist that the ECO copies its new logic from
+ECO1_RTL_FILES = $(addprefix $(ECO1)/src/,$(RTL_FILES))
+
+$(ECO1)/inputs/synth: $(ECO1)/src.done FORCE
+	$(call stamp,md5sum $(ECO1_RTL_FILES) $(FUNC_SDC) tools/synth.tcl; echo '$(SLOW_LIBS) $(DONT_USE) $(LANES) $(SYNTH_MARGIN_PS)')
+
+$(ECO1)/synth/synth.v: $(ECO1)/inputs/synth
+	@mkdir -p $(ECO1)/synth
+	export RTL_FILES='$(ECO1_RTL_FILES)' && $(call synth_run,$(ECO1)/synth)
+
+# the change on the frozen final database: the patch from the reference netlist, then the ECO stage,
+# the post-route timing repair and the finish stage on the ECO's own database
+ECO1_FLOW := $(ECO1)/flow
+ECO1_OUTPUTS := ahb_hrdata[7]
+
+$(ECO1)/inputs/patch: FORCE | $(ECO1)/synth/synth.v $(BUILD)/finish.odb
+	$(call stamp,md5sum $(ECO1)/synth/synth.v $(BUILD)/finish.v $(BUILD)/finish.def scripts/eco_patch.py; echo '$(ECO1_OUTPUTS)')
+
+$(ECO1)/patch.txt: $(ECO1)/inputs/patch
+	$(PYTHON) scripts/eco_patch.py --new $(ECO1)/synth/synth.v --frozen $(BUILD)/finish.v --def $(BUILD)/finish.def \
+		--lef $(CELL_LEFS) $(MACRO_LEF) $(foreach port,$(ECO1_OUTPUTS),--output '$(port)') --prefix eco1_ \
+		--patch $@ --summary $(ECO1)/patch_summary.txt
+
+$(ECO1_FLOW)/inputs/route: FORCE | $(ECO1)/patch.txt
+	$(call stamp,md5sum $(ECO1)/patch.txt $(BUILD)/finish.def flow/eco1.tcl $(flow_common) $(FUNC_SDC); \
+		$(call stage_settings,platform|scan|route))
+
+$(ECO1_FLOW)/route.odb: $(ECO1_FLOW)/inputs/route
+	@mkdir -p $(ECO1_FLOW)/logs $(ECO1_FLOW)/reports
+	cp $(BUILD)/slice_sites.txt $(ECO1_FLOW)/
+	export BUILD=$(ECO1_FLOW) ECO_START=$(BUILD)/finish.odb ECO_PATCH=$(ECO1)/patch.txt && \
+		$(call pnr_run,flow/eco1.tcl,$(ECO1_FLOW)/logs/eco1.log)
+
+$(ECO1_FLOW)/inputs/eco: FORCE | $(ECO1_FLOW)/route.odb
+	$(call stamp,md5sum $(ECO1_FLOW)/route.def flow/eco.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
+		echo '$(FAST_LIBS)'; $(call stage_settings,platform|clock_tree|route|eco))
+
+$(ECO1_FLOW)/eco.odb: $(ECO1_FLOW)/inputs/eco
+	export BUILD=$(ECO1_FLOW) && $(call pnr_run,flow/eco.tcl,$(ECO1_FLOW)/logs/eco.log)
+	touch $@
+
+$(ECO1_FLOW)/inputs/finish: FORCE | $(ECO1_FLOW)/eco.odb
+	$(call stamp,md5sum $(ECO1_FLOW)/eco.def flow/finish.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
+		echo '$(FAST_LIBS)'; $(call stage_settings,platform|finish|report))
+
+$(ECO1_FLOW)/finish.odb: $(ECO1_FLOW)/inputs/finish
+	export BUILD=$(ECO1_FLOW) && $(call pnr_run,flow/finish.tcl,$(ECO1_FLOW)/logs/finish.log)
+
+$(addprefix $(ECO1_FLOW)/finish.,def v spef lef) $(ECO1_FLOW)/finish_func.sdc $(ECO1_FLOW)/finish_shift.sdc: $(ECO1_FLOW)/finish.odb ;
+
+$(eval $(call flow_outputs,$(ECO1_FLOW),signoff/$(DESIGN_TOP)_eco1.toml))
+
+.PHONY: eco1-route eco1-finish eco1-views
+eco1-route: $(ECO1_FLOW)/route.odb
+eco1-finish: $(ECO1_FLOW)/finish.odb
+eco1-views: $(call view_files,$(ECO1_FLOW)) $(ECO1_FLOW)/$(DESIGN_TOP).gds $(ECO1_FLOW)/views/report.txt
+
+# the ECO's cells over the final layout
+$(ECO1_FLOW)/eco_cells.png: $(ECO1_FLOW)/finish.def $(BUILD)/finish.def scripts/eco_map.py
+	$(PYTHON) scripts/eco_map.py --start $(BUILD)/finish.def --final $(ECO1_FLOW)/finish.def --lef $(LEFS) --out $@
+
+.PHONY: eco1-checks
+eco1-checks: eco1-model $(ECO1_FLOW)/eco_cells.png
+
+eco1-model: $(ECO1)/src.done
+	cd $(ECO1)/src && $(PYTHON) -m pytest -q model/test_model.py
+
+eco1-bench: $(ECO1)/src.done
+	bash $(ECO1)/src/tb/run.sh
 
 tool-versions:
 	@$(TOOL_VERSIONS)

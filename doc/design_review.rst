@@ -87,3 +87,33 @@ The plan was reviewed before design work by working concrete cases through it: p
      - serious
      - The flush crosses as one request, set by a write of FLUSH 1 and ENABLE 0, so a write of both bits never moves it. The flush's ``par_ready`` drops with the reset pin, as the stage's does.
      - ``test=sync_skew`` under the top ``skew_tb``, which makes each synchronizer in turn resolve a cycle late (writes 0 to 3, 3 to 0, 1 to 2 and 2 to 1) and fails on the first build. It reaches inside the design, so it runs in tb/run.sh and not in the sign-off bench.
+
+ECO 1 (release 1.1)
+-------------------
+
+The plan of ECO 1, which adds STATUS.SATURATED to the routed database of release 1.0, was reviewed in the same way before the change was made. The boundaries of the saturation test were computed from the gain stage's formula: an input of 863,362 gives 32,768 and saturates while 863,361 gives 32,767, and -863,389 gives -32,769 while -863,388 gives -32,768. The plan's example of a rounding tie at a boundary was wrong, because the gain 39,797 is odd and no tie falls there, and the plan now gives the two constants (:doc:`spec`, Saturation flag). No serious fault was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The route stage fills every free site, and neither the post-route ECO stage (which passed the database through) nor the finish stage removes the fill. With every frozen cell locked, the ECO's new cells find no free site, and placement fails or overlaps a filler.
+     - minor
+     - The ECO stage (``flow/eco1.tcl``) removes the fill before it places and lays it again after the reroute. The frozen check ignores fill and taps.
+     - the ECO stage's placement check, and the sign-off placement and frozen checks on the ECO's database (runs/eco1.rst)
+   * - E2
+     - About 180 frozen nets gain a pin (132 x and y register nets, valid, hold and clear nets, read selects, six clock leaves, scan hops and scan enable leaves) besides about 250 new nets, and the router moves neighbours too. A bound on nets_rerouted written from "about 250 cells" fails on the first run, and a goal can't be loosened after it.
+     - minor
+     - Each goal is derived from the counts that the change implies, with an allowance for rerouted neighbours. cells_removed is the old fan-in of ``ahb_hrdata[7]``, and cells_added includes hold buffers on the new scan hops.
+     - the frozen check's figures against the goals in the ECO's sign-off run, and the derivation in runs/eco1.rst
+   * - E3
+     - The bench reads the expected status of each stage from the committed case data, which the case generator writes from the model with bits 5:0 only. A patched bench then never compares SATURATED with the model, or fails on every case that clips, and its checks after an abort or a fab reset expect STATUS 0 where bit 7 can now read 1.
+     - minor
+     - The ECO's patch covers the case generator and the case data as well as the model and the bench. The patched cases carry the model's flag, and the bench compares bits 7 to 0, after an abort and a fab reset too. Cases include a stage that clips in every lane, one that does not, and contributions on both sides of each boundary.
+     - the patched bench in the ECO's sign-off and in CI (``test=saturation``, ``test=saturation_edges``, ``test=saturation_lanes``, ``test=saturation_flush``, ``test=saturation_core_reset``, ``test=saturation_fab_reset``), and mutants of the patched RTL

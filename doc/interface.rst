@@ -272,7 +272,7 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - LANES
      - lane count of the build
 
-SATURATED is 1 when the rotator of any lane has saturated the I or the Q part of a contribution of the current stage (see :doc:`spec`, Arithmetic, step 6). A rotation can raise \|I\| or \|Q\| by up to a factor of sqrt(2), so a parent sample near full scale can clip. Software that chooses the scale of a stage's input can then scale it down and run the stage again. Like bits 1 to 5, SATURATED is cleared at every rising edge of ENABLE in the core domain, including one whose stage is refused, keeps its value after DONE, after an abort and through a flush, is cleared by a core reset and is kept through a register reset. It is set at least one ``core_clk`` cycle before DONE, so a read that returns DONE also returns the stage's final SATURATED. It is added in release 1.1, and in release 1.0 bit 7 reads 0.
+SATURATED is 1 when the rotator of any lane has saturated the I or the Q part of a contribution of the current stage (see :doc:`spec`, Arithmetic, step 6). A rotation can raise \|I\| or \|Q\| by up to a factor of sqrt(2), so a parent sample near full scale can clip. Software that chooses the scale of a stage's input can then scale it down and run the stage again. Like bits 1 to 5, SATURATED is cleared at every rising edge of ENABLE in the core domain, including one whose stage is refused, keeps its value after DONE, after an abort and through a flush, is cleared by a core reset and is kept through a register reset. It is set at least one ``core_clk`` cycle before DONE, so a read that returns DONE also returns the stage's final SATURATED. After an abort it holds what the contributions that had left the rotator set, so a saturated contribution that was still in a lane when the stage ended may or may not have set it. It is added in release 1.1, and in release 1.0 bit 7 reads 0.
 
 R0 to SCALE are the stage registers. A write to one of them while ENABLE is 1 is ignored, completes OKAY and sets WRITE_IGNORED. Writing 1 to STATUS bit 8 clears WRITE_IGNORED, and other STATUS bits ignore writes. Writes to BEAMS_DONE and INFO are ignored and complete OKAY. Core-domain STATUS bits and BEAMS_DONE reach the register domain through synchronizers, so a read sees them up to 4 ``fab_clk`` cycles after they change. The bits cross one by one, so software waits for DONE or an error bit rather than for BUSY low. BEAMS_DONE follows the count of finished beams at most one step in 4 ``core_clk`` cycles. BEAMS_DONE is cleared at the start of a stage, which changes several bits of its Gray code at once, so a read within 4 ``fab_clk`` cycles of a stage start can return any value.
 

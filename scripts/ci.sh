@@ -31,6 +31,9 @@ step cases make cases-check
 step unit make unit
 step signoff-function make signoff-function THREADS="$threads"
 step bench make bench
+step eco1-model make eco1-model
+step eco1-cases make eco1-cases-check
+step eco1-signoff-function make signoff-function-eco1 THREADS="$threads"
 step flow make ci-flow THREADS="$threads"
 step scan make scan-check THREADS="$threads"
 step floorplan-check-refuses-bad make check-floorplan-bad

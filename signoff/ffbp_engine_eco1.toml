@@ -3,6 +3,7 @@ design = "build/eco1/design.json"
 
 [vars]
 build = "build/eco1/flow"
+release = "build/flow"
 
 [files]
 synth = "build/eco1/synth/synth.v"
@@ -79,7 +80,7 @@ reason = "no register has bits above 23, and unused bits read 0"
 
 # the ECO on release 1.0's final layout: what it adds and removes, and what it must leave alone
 [frozen]
-start = "build/flow/finish.def"
+start = "$release/finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "g_lane[0].u_lane.saturated$_DFF_P_",
@@ -111,3 +112,12 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 600
+
+# planted faults in the new logic of the patched copy, which the patched bench must catch
+[[fault]]
+patch = "tests/cases/eco1_saturation_constant.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco1_flag_not_cleared.patch"
+fails = "bench"

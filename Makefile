@@ -468,7 +468,7 @@ $(ECO1_FLOW)/eco_cells.png: $(ECO1_FLOW)/finish.def $(BUILD)/finish.def scripts/
 	$(PYTHON) scripts/eco_map.py --start $(BUILD)/finish.def --final $(ECO1_FLOW)/finish.def --lef $(LEFS) --out $@
 
 .PHONY: eco1-checks
-eco1-checks: eco1-model eco1-cases-check $(ECO1_FLOW)/eco_cells.png
+eco1-checks: eco1-cases-check $(ECO1_FLOW)/eco_cells.png
 
 # the patched cases agree with the patched generator
 .PHONY: eco1-cases-check

@@ -29,7 +29,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 [power]
-workload = "test=workload"
+workload = "+test=workload +cases=build/eco1/src/tests/cases/"
 
 [[crossing]]
 scheme = "synchroniser"

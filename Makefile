@@ -2,6 +2,7 @@ THREADS ?= 8
 LANES ?= 3
 DESIGN_TOP := ffbp_engine
 BUILD ?= build/flow
+ECO1 := build/eco1
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -391,7 +392,6 @@ ci:
 	THREADS=$(THREADS) bash scripts/ci.sh
 
 # ECO 1 (release 1.1): the patched sources in a copy, which the ECO's bench, synthesis and sign-off read
-ECO1 := build/eco1
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_SOURCE_DIRS := rtl model tb tests tools scripts design.json
 

@@ -3,6 +3,7 @@ LANES ?= 3
 DESIGN_TOP := ffbp_engine
 BUILD ?= build/flow
 ECO1 := build/eco1
+ECO1_FLOW := $(ECO1)/flow
 
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -349,9 +350,9 @@ scan-check: $(BUILD)/scan_stitch.odb
 	bash scripts/scan_shift.sh --report $(BUILD)/reports/scan_chains.rpt $(BUILD)/scan_stitch.v
 	bash scripts/scan_shift.sh --expect-fail --report $(BUILD)/reports/scan_chains.rpt --from $(BUILD)/scan_stitch.v
 
-# the same groups for ECO 1's patched sources
+# ECO 1's patched sources: lock, design and bench; its coverage and mutants run in make signoff, to keep CI near 20 minutes
 signoff-function-eco1: $(ECO1)/src.done
-	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench,mutants --out build/signoff/function_eco1 -j $(THREADS)
+	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench --out build/signoff/function_eco1 -j $(THREADS)
 
 # sign-off groups that need no layout, and the early run on the placed design
 signoff-function:
@@ -418,7 +419,6 @@ $(ECO1)/synth/synth.v: $(ECO1)/inputs/synth
 
 # the change on the frozen final database: the patch from the reference netlist, then the ECO stage,
 # the post-route timing repair and the finish stage on the ECO's own database
-ECO1_FLOW := $(ECO1)/flow
 ECO1_OUTPUTS := ahb_hrdata[7]
 
 $(ECO1)/inputs/patch: FORCE | $(ECO1)/synth/synth.v $(BUILD)/finish.odb

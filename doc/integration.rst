@@ -84,6 +84,18 @@ Every hold figure is smaller than the insertion, so no input needs any delay out
 
 Constraints. In each mode the view written by the router's timer and the committed constraints hold the same two clocks and periods (1.0 and 2.5 ns in func, 10 ns each in shift), the same setup and hold uncertainties, the same case analysis (func: ``scan_en`` and every ``scan_in`` at 0; shift: ``scan_en`` at 1), the same derates (5% on cells and nets, 10% on the macro's typical view), and the same exceptions, each of which has its reason beside it in the committed file: a max delay of one core period (func) or one shift period (shift) with the clock latency ignored between the two clocks, whose crossings are synchronized, held or Gray-coded; no hold check between the two clocks, which have no fixed phase; and in func only, no timing to ``scan_out``, which nothing receives outside the shift mode. The port delays of the committed files are placed at the mean clock arrival of the registers by sign-off's helper, so the views hold them as numbers against a reference register pin, which the script does not compare.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, STATUS bit 7 SATURATED (:doc:`interface`), made as an ECO on the routed database of 1.0 (runs/eco1.rst). Software that runs a stage reads it with DONE, and a stage whose input clipped in the rotator can be run again at a lower scale. Nothing else changes at the pins or in the register map, and in release 1.0 bit 7 of STATUS reads 0.
+
+``make eco1-views`` writes the views of 1.1 under the same names into ``build/eco1/flow/views``, with the GDS at ``build/eco1/flow/ffbp_engine.gds``, and reads them as above into ``build/eco1/flow/views/report.txt``. Against the views of 1.0 (run eco1):
+
+- The abstract is identical byte for byte: the same outline, pins, supply straps and obstruction.
+- The timing views have the same ports, clocks and arcs. The worst arc of each port group moves by at most 8 ps (AHB-Lite clock-to-output at SS, 578 to 586 ps), the insertion by under 1 ps, and the core_clk minimum period in the model from 973 to 990 ps at SS, because the slowest register path is now the gain stage of a lane's rotator.
+- The constraints of both modes are unchanged.
+- The netlist and parasitics hold 209 more cells and 4 fewer. Scan chain 0 holds 209 ``fab_clk`` registers, and chains 2, 4 and 6 hold two, one and one more ``core_clk`` registers than in 1.0.
+
 Placement and power
 -------------------
 

@@ -146,3 +146,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 9,711
      - 63,727
+   * - :doc:`eco1`
+     - 9d97db7
+     - ECO 1 on release 1.0's final database, rerouted, GDS, views, SIGNOFF PASS with the frozen check and --record
+     - +22.0
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,729
+     - 63,932

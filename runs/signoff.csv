@@ -15,3 +15,19 @@ ffbp_engine,setup_slack_ns,0.024138
 ffbp_engine,synth_cells,56869
 ffbp_engine,timed_endpoints,45980
 ffbp_engine,wire_length_um,397026
+ffbp_engine_eco1,bench_child_per_kcycle,1503
+ffbp_engine_eco1,bench_lanes,3
+ffbp_engine_eco1,cell_area_um2,9728.85
+ffbp_engine_eco1,child_per_lane_kcycle,501
+ffbp_engine_eco1,core_area_um2,18464.2
+ffbp_engine_eco1,die_area_um2,19226.5
+ffbp_engine_eco1,excepted_endpoints,592
+ffbp_engine_eco1,exceptions,12
+ffbp_engine_eco1,hold_slack_ns,0.012927
+ffbp_engine_eco1,max_delays_ns,11
+ffbp_engine_eco1,period_ns,1
+ffbp_engine_eco1,power_mw,86.3019
+ffbp_engine_eco1,setup_slack_ns,0.022039
+ffbp_engine_eco1,synth_cells,57184
+ffbp_engine_eco1,timed_endpoints,46004
+ffbp_engine_eco1,wire_length_um,398817

@@ -122,9 +122,11 @@ $(INPUTS)/route: | $(BUILD)/clock_tree.odb
 $(INPUTS)/eco: | $(BUILD)/route.odb
 $(INPUTS)/finish: | $(BUILD)/eco.odb
 
+# a stage that passes its input through copies it with the input's date, so the output is touched
 $(foreach stage,$(STAGES),$(BUILD)/$(stage).odb): $(BUILD)/%.odb: $(INPUTS)/%
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(call pnr_run,flow/$*.tcl,$(BUILD)/logs/$*.log)
+	@touch $@
 
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/detail_place.odb slvt slice-report check-floorplan
@@ -445,7 +447,7 @@ $(ECO1_FLOW)/inputs/eco: FORCE | $(ECO1_FLOW)/route.odb
 
 $(ECO1_FLOW)/eco.odb: $(ECO1_FLOW)/inputs/eco
 	export BUILD=$(ECO1_FLOW) && $(call pnr_run,flow/eco.tcl,$(ECO1_FLOW)/logs/eco.log)
-	touch $@
+	@touch $@
 
 $(ECO1_FLOW)/inputs/finish: FORCE | $(ECO1_FLOW)/eco.odb
 	$(call stamp,md5sum $(ECO1_FLOW)/eco.def flow/finish.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \

@@ -156,3 +156,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 9,729
      - 63,932
+   * - :doc:`release-1.1`
+     - 9470556
+     - release 1.1 from a clean checkout, release 1.0 and ECO 1 rebuilt, SIGNOFF PASS for both with --release and the record check
+     - +22.0
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,729
+     - 63,932

@@ -31,7 +31,7 @@ The goals of ``signoff/ffbp_engine_eco1.toml`` were derived from the patch summa
 - cells_moved at most 0: every frozen cell is locked while the new ones are legalized.
 - nets_rerouted at most 600: the 209 new nets, the 156 frozen nets that the new cones read (the 132 last micro-rotation registers of the three lanes, the valid, hold and clear nets, the stage state, the read selects and the bit 7 of each register word), up to 6 clock leaves, 6 scan hops and 6 scan enable leaves that gain a pin, and up to 21 nets that lose a pin to the removed gates, which is 404, plus 48 for the hold buffers' nets and about a third more for neighbours that the router rips up and routes again.
 
-The goals were written after the first runs of the ECO stage, two of which stopped at its chain check (the trace did not yet pass the inverter pairs that timing repair had put on some scan hops) and one of which finished and reported 386 nets rerouted by its own count, and before any sign-off run of the ECO.
+The goals were written after the first four runs of the ECO stage and before any sign-off run of the ECO. Two of those runs stopped at the stage's chain check (its clock domains were read before the new registers existed, and its trace did not yet pass the inverter pairs that timing repair had put on some scan hops), one at the writing of its own report, and the fourth finished and reported 386 nets rerouted by its own count.
 
 The ECO stage
 -------------

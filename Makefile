@@ -37,13 +37,19 @@ SYNTH_MARGIN_PS ?= 100
 
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRH* DHLx* DLLx*
 
-export THREADS LANES SYNTH_MARGIN_PS DESIGN_TOP BUILD RTL_FILES FUNC_SDC SHIFT_SDC PLATFORM_DIR TECH_LEF CELL_LEFS \
+# the flow's settings, each file on top of the one before; a configuration adds its own
+FLOW_SETTINGS ?= flow/settings.tcl
+# the sign-off configuration that the hand-off views are read against, and the views' file name
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
+VIEW_NAME ?= $(DESIGN_TOP)
+
+export THREADS LANES SYNTH_MARGIN_PS DESIGN_TOP BUILD RTL_FILES FLOW_SETTINGS FUNC_SDC SHIFT_SDC PLATFORM_DIR TECH_LEF CELL_LEFS \
 	MACRO_LEF MACRO_LIB MACRO_CELL SLOW_LIBS FAST_LIBS DONT_USE
 
 include tools/tools.mk
 
 STAGES := floorplan scan_swap slices global_place scan_stitch detail_place clock_tree route eco finish
-SETTINGS := flow/settings.tcl
+SETTINGS := $(FLOW_SETTINGS)
 SHELL := /bin/bash
 INPUTS := $(BUILD)/inputs
 
@@ -60,7 +66,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-stage_settings = grep -E '^set ($(1))\(' $(SETTINGS)
+stage_settings = grep -hE '^set ($(1))\(' $(SETTINGS)
 flow_common := flow/load.tcl
 flow_corners := $(flow_common) flow/corners.tcl
 
@@ -141,36 +147,36 @@ $(addprefix $(BUILD)/finish.,def v spef lef) $(BUILD)/finish_func.sdc $(BUILD)/f
 # gds: the cells' own layouts; the macro's kit view has none, so its cell stays empty
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-GDS := $(BUILD)/$(DESIGN_TOP).gds
+GDS := $(BUILD)/$(VIEW_NAME).gds
 
 # hand-off views: abstract, timing models at both corners, netlist, parasitics and constraints
 VIEWS := $(BUILD)/views
-view_files = $(addprefix $(1)/views/$(DESIGN_TOP),.lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
-VIEW_FILES := $(call view_files,$(BUILD))
+view_files = $(addprefix $(1)/views/$(2),.lef _ss.lib _ff.lib .v .spef _func.sdc _shift.sdc)
+VIEW_FILES := $(call view_files,$(BUILD),$(VIEW_NAME))
 
 gds: $(GDS)
 views: $(VIEW_FILES) $(GDS) $(VIEWS)/report.txt
 
-# gds and views of a finished database in folder $(1), read against sign-off configuration $(2)
+# gds and views of a finished database in folder $(1), read against sign-off configuration $(2), the views named $(3)
 define flow_outputs
-$(1)/$(DESIGN_TOP).gds: $(1)/finish.def flow/gds.py
+$(1)/$(3).gds: $(1)/finish.def flow/gds.py
 	$$(PYTHON) flow/gds.py --def $(1)/finish.def --tech $$(KLAYOUT_TECH) --lef $$(LEFS) --gds $$(CELL_GDS) \
 		--empty '$$(MACRO_CELL)' --out $$@ > $(1)/logs/gds.log 2>&1 || { tail -5 $(1)/logs/gds.log; exit 1; }
 
 # the views read as an integrator would (doc/integration.rst); a view that contradicts the design fails
-$(1)/views/report.txt: $(call view_files,$(1)) $(1)/finish.def scripts/view_report.py $(2)
-	$$(PYTHON) scripts/view_report.py --lef $(1)/views/$(DESIGN_TOP).lef --die $(1)/finish.def \
-		--netlist $(1)/views/$(DESIGN_TOP).v --lib ss=$(1)/views/$(DESIGN_TOP)_ss.lib ff=$(1)/views/$(DESIGN_TOP)_ff.lib \
-		--sdc func=$(1)/views/$(DESIGN_TOP)_func.sdc=$$(FUNC_SDC) shift=$(1)/views/$(DESIGN_TOP)_shift.sdc=$$(SHIFT_SDC) \
+$(1)/views/report.txt: $(call view_files,$(1),$(3)) $(1)/finish.def scripts/view_report.py $(2)
+	$$(PYTHON) scripts/view_report.py --lef $(1)/views/$(3).lef --die $(1)/finish.def \
+		--netlist $(1)/views/$(3).v --lib ss=$(1)/views/$(3)_ss.lib ff=$(1)/views/$(3)_ff.lib \
+		--sdc func=$(1)/views/$(3)_func.sdc=$$(FUNC_SDC) shift=$(1)/views/$(3)_shift.sdc=$$(SHIFT_SDC) \
 		--config $(2) > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
 	mv $$@.new $$@
 	tail -1 $$@
 
-$(1)/views/$(DESIGN_TOP).%: $(1)/finish.%
+$(1)/views/$(3).%: $(1)/finish.%
 	@mkdir -p $(1)/views
 	cp $$< $$@
 
-$(1)/views/$(DESIGN_TOP)_%.sdc: $(1)/finish_%.sdc
+$(1)/views/$(3)_%.sdc: $(1)/finish_%.sdc
 	@mkdir -p $(1)/views
 	cp $$< $$@
 
@@ -179,12 +185,12 @@ $(1)/views/model.sdc: $$(FUNC_SDC)
 	@mkdir -p $(1)/views
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(1)/views/$(DESIGN_TOP)_%.lib: $(1)/finish.odb $(1)/views/model.sdc flow/views.tcl $$(flow_corners)
-	export BUILD=$(1) VIEW_CORNER=$$* VIEW_DIR=$(1)/views VIEW_SDC=$(1)/views/model.sdc && \
+$(1)/views/$(3)_%.lib: $(1)/finish.odb $(1)/views/model.sdc flow/views.tcl $$(flow_corners)
+	export BUILD=$(1) VIEW_NAME=$(3) VIEW_CORNER=$$* VIEW_DIR=$(1)/views VIEW_SDC=$(1)/views/model.sdc && \
 		$$(call pnr_run,flow/views.tcl,$(1)/logs/views_$$*.log)
 endef
 
-$(eval $(call flow_outputs,$(BUILD),signoff/$(DESIGN_TOP).toml))
+$(eval $(call flow_outputs,$(BUILD),$(SIGNOFF_CONFIG),$(VIEW_NAME)))
 
 LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)
 check_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --start-def $(BUILD)/floorplan.def \
@@ -239,6 +245,10 @@ eco-forced: $(BUILD)/route.odb
 
 # pictures
 pictures: $(BUILD)/floorplan.png $(BUILD)/placed.png $(BUILD)/routed.png $(BUILD)/congestion.png
+
+.PHONY: placed-picture routed-picture
+placed-picture: $(BUILD)/placed.png
+routed-picture: $(BUILD)/routed.png $(BUILD)/congestion.png
 
 # the pictures in doc/images, from the routed design of a whole run (doc/images/README.rst)
 .PHONY: doc-images
@@ -360,15 +370,18 @@ signoff-function-eco1: $(ECO1)/src.done
 signoff-function:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
+EARLY_OUT ?= build/signoff/early
+
 signoff-early: $(BUILD)/detail_place.odb
-	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/placed.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(EARLY_OUT)
 
 # the whole sign-off on the routed design, then the own checks; every step runs, and any failure fails.
 # Release 1.0 is signed off first, then ECO 1 on its own database, under the same arguments.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
 
-# own checks of a finished database in folder $(1), with the rtl of folder $(2); names end in $(3)
+# own checks of a finished database in folder $(1), with the rtl of folder $(2); names end in $(3);
+# the floorplan is held to floorplan DEF $(4) and settings $(5)
 define own_checks
 	bash scripts/scan_shift.sh --report $(1)/reports/scan_chains.rpt $(1)/finish.v || failed="$$failed scan_shift$(3)"; \
 	$(PYTHON) scripts/slvt_share.py $(1)/finish.def || failed="$$failed slvt_share$(3)"; \
@@ -376,19 +389,22 @@ define own_checks
 		| tee $(1)/reports/slices_routed.rpt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed slice_report$(3)"; \
 	bash $(2)/scripts/xcheck_reset.sh top || failed="$$failed xcheck_reset$(3)"; \
 	$(PYTHON) scripts/check_clock.py $(1)/reports/finish_summary.rpt || failed="$$failed check_clock$(3)"; \
-	$(PYTHON) scripts/check_floorplan.py --def $(1)/finish.def --start-def $(BUILD)/floorplan.def \
-		--settings $(SETTINGS) --require-scan --lef $(LEFS) || failed="$$failed check_floorplan$(3)";
+	$(PYTHON) scripts/check_floorplan.py --def $(1)/finish.def --start-def $(4) \
+		--settings $(5) --require-scan --lef $(LEFS) || failed="$$failed check_floorplan$(3)";
 endef
 
-signoff: views eco1-views eco1-checks
+signoff: views eco1-views eco1-checks four-lanes-views four-lanes-checks
 	@failed=""; \
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 		|| failed="$$failed signoff"; \
-	$(call own_checks,$(BUILD),.,) \
+	$(call own_checks,$(BUILD),.,,$(BUILD)/floorplan.def,$(SETTINGS)) \
 	$(MAKE) --no-print-directory eco-forced || failed="$$failed eco_forced"; \
 	signoff run signoff/$(DESIGN_TOP)_eco1.toml -D release=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_eco1 $(SIGNOFF_ARGS) \
 		|| failed="$$failed signoff_eco1"; \
-	$(call own_checks,$(ECO1_FLOW),$(ECO1)/src,_eco1) \
+	$(call own_checks,$(ECO1_FLOW),$(ECO1)/src,_eco1,$(BUILD)/floorplan.def,$(SETTINGS)) \
+	signoff run signoff/$(FL_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_four_lanes $(SIGNOFF_ARGS) \
+		|| failed="$$failed signoff_four_lanes"; \
+	$(call own_checks,$(FL_FLOW),$(FL)/src,_four_lanes,$(FL_FLOW)/floorplan.def,$(FL_SETTINGS)) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; else echo "signoff: all passed"; fi
 
 ci:
@@ -458,12 +474,12 @@ $(ECO1_FLOW)/finish.odb: $(ECO1_FLOW)/inputs/finish
 
 $(addprefix $(ECO1_FLOW)/finish.,def v spef lef) $(ECO1_FLOW)/finish_func.sdc $(ECO1_FLOW)/finish_shift.sdc: $(ECO1_FLOW)/finish.odb ;
 
-$(eval $(call flow_outputs,$(ECO1_FLOW),signoff/$(DESIGN_TOP)_eco1.toml))
+$(eval $(call flow_outputs,$(ECO1_FLOW),signoff/$(DESIGN_TOP)_eco1.toml,$(DESIGN_TOP)))
 
 .PHONY: eco1-route eco1-finish eco1-views
 eco1-route: $(ECO1_FLOW)/route.odb
 eco1-finish: $(ECO1_FLOW)/finish.odb
-eco1-views: $(call view_files,$(ECO1_FLOW)) $(ECO1_FLOW)/$(DESIGN_TOP).gds $(ECO1_FLOW)/views/report.txt
+eco1-views: $(call view_files,$(ECO1_FLOW),$(DESIGN_TOP)) $(ECO1_FLOW)/$(DESIGN_TOP).gds $(ECO1_FLOW)/views/report.txt
 
 # the ECO's cells over the final layout
 $(ECO1_FLOW)/eco_cells.png: $(ECO1_FLOW)/finish.def $(BUILD)/finish.def scripts/eco_map.py
@@ -490,3 +506,66 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# The four-lane derivative: release 1.1's function at LANES = 4, on its own outline, in build/four_lanes.
+# Its sources are a copy with ECO 1's patches and four_lanes/ patches applied; its flow is this Makefile's,
+# run with the derivative's build folder, sources, lane count, settings and view name.
+FL := build/four_lanes
+FL_FLOW := $(FL)/flow
+FL_NAME := $(DESIGN_TOP)_four_lanes
+FL_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard four_lanes/*.patch))
+FL_RTL_FILES = $(addprefix $(FL)/src/,$(RTL_FILES))
+FL_SETTINGS := flow/settings.tcl flow/four_lanes.tcl
+FL_MAKE = $(MAKE) --no-print-directory BUILD=$(FL_FLOW) LANES=4 RTL_FILES='$(FL_RTL_FILES)' \
+	FLOW_SETTINGS='$(FL_SETTINGS)' SIGNOFF_CONFIG=signoff/$(FL_NAME).toml VIEW_NAME=$(FL_NAME) \
+	EARLY_OUT=build/signoff/early_four_lanes
+
+.PHONY: four-lanes-src four-lanes-model four-lanes-cases-check four-lanes-cases-patch four-lanes-bench \
+	signoff-function-four-lanes
+
+four-lanes-src: $(FL)/src.done
+
+$(FL)/inputs/src: FORCE
+	$(call stamp,find $(ECO1_SOURCE_DIRS) -type f | LC_ALL=C sort | xargs md5sum; md5sum $(FL_PATCHES) scripts/eco_source.sh)
+
+$(FL)/src.done: $(FL)/inputs/src
+	bash scripts/eco_source.sh $(FL) $(FL_PATCHES)
+	touch $@
+
+# the case data at four lanes: written by the patched generator into a copy without four_lanes/cases.patch,
+# kept as that patch (generated; make four-lanes-cases-patch), and checked against the generator
+four-lanes-cases-patch:
+	rm -rf $(FL)/cases && bash scripts/eco_source.sh $(FL)/cases $(filter-out four_lanes/cases.patch,$(FL_PATCHES))
+	cp -r $(FL)/cases/src/tests/cases $(FL)/cases/a
+	cd $(FL)/cases/src && $(PYTHON) model/gen_cases.py --lanes 4 --quiet
+	cd $(FL)/cases && { diff -ruN a src/tests/cases > raw.diff; [ $$? = 1 ]; }
+	{ echo "generated by make four-lanes-cases-patch: model/gen_cases.py --lanes 4 on the patched sources"; \
+		sed -e 's#^--- a/\([^\t]*\).*#--- a/tests/cases/\1#' -e 's#^+++ src/tests/cases/\([^\t]*\).*#+++ b/tests/cases/\1#' \
+			-e 's#^diff -ruN a/\(\S*\) src/tests/cases/\S*#diff -ruN a/tests/cases/\1 b/tests/cases/\1#' $(FL)/cases/raw.diff; \
+		} > four_lanes/cases.patch
+	@grep -c '^+++ ' four_lanes/cases.patch
+
+four-lanes-cases-check: $(FL)/src.done
+	cd $(FL)/src && $(PYTHON) model/gen_cases.py --lanes 4 --check
+
+four-lanes-model: $(FL)/src.done
+	cd $(FL)/src && $(PYTHON) -m pytest -q model/test_model.py
+
+four-lanes-bench: $(FL)/src.done
+	bash $(FL)/src/tb/run.sh
+
+signoff-function-four-lanes: $(FL)/src.done
+	signoff run signoff/$(FL_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/function_four_lanes -j $(THREADS)
+
+# the derivative's cases, its layout pictures, and its own checks on the finished database, as make signoff runs them
+.PHONY: four-lanes-checks four-lanes-own-checks
+four-lanes-checks: four-lanes-cases-check four-lanes-routed-picture
+
+four-lanes-own-checks: four-lanes-views
+	@failed=""; \
+	$(call own_checks,$(FL_FLOW),$(FL)/src,_four_lanes,$(FL_FLOW)/floorplan.def,$(FL_SETTINGS)) \
+	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; else echo "own checks: all passed"; fi
+
+# the derivative's flow: make four-lanes-synth, four-lanes-place, four-lanes-views and so on
+four-lanes-%: $(FL)/src.done
+	$(FL_MAKE) $*

@@ -8,6 +8,11 @@ estimate_parasitics -placement
 # port buffers and electrical repair, then legal sites
 buffer_ports
 repair_design
+
+# setup repair with ideal clocks, where synthesis left slow cells on a long path
+if {$place(setup_repair)} {
+  repair_timing -setup -setup_margin $place(setup_margin)
+}
 global_connect
 detailed_placement -max_displacement $place(max_displacement)
 

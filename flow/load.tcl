@@ -1,4 +1,11 @@
-source [file join [file dirname [info script]] settings.tcl]
+# the settings of a configuration, in order, each on top of the one before (make FLOW_SETTINGS=...)
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  foreach settings $::env(FLOW_SETTINGS) {
+    source $settings
+  }
+} else {
+  source [file join [file dirname [info script]] settings.tcl]
+}
 # a test case may change settings on top, in a build folder of its own (make eco-forced)
 if {[info exists ::env(FLOW_SETTINGS_CASE)]} {
   source $::env(FLOW_SETTINGS_CASE)

@@ -78,6 +78,8 @@ set slices(unit_staging) {loader stage}
 set place(density) 0.62
 set place(seed) 1
 set place(max_displacement) 10
+set place(setup_repair) 0
+set place(setup_margin) 0
 
 # report
 set report(path_count) 10

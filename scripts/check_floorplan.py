@@ -14,9 +14,17 @@ SIDES = (("par_", "north"), ("chd_", "south"), ("dsc_", "west"), ("ahb_", "west"
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of one or more files, each on top of the one before, as the flow reads them."""
     settings = {}
     pattern = re.compile(r"^set\s+(\w+)\((\w+)\)\s+(.*?)\s*$")
+    for path in paths:
+        settings.update(read_settings_file(path, pattern))
+    return settings
+
+
+def read_settings_file(path, pattern):
+    settings = {}
     with open(path) as handle:
         for line in handle:
             found = pattern.match(line)
@@ -388,7 +396,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--start-def", help="DEF of the floorplan, for the starting utilization")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", nargs="+", required=True, help="flow settings (Tcl), in the order the flow reads them")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--require-scan", action="store_true", help="fail if the chains are not stitched")
     args = parser.parse_args()

@@ -79,3 +79,16 @@ load_ff = 10
 what = "constant_output"
 names = ["ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"]
 reason = "no register has bits above 23, and unused bits read 0"
+
+# planted faults at the lane count, which the bench at four lanes must catch
+[[fault]]
+patch = "tests/cases/four_lanes_lane_deal.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/four_lanes_group_width.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/four_lanes_packer_order.patch"
+fails = "bench"

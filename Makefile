@@ -379,6 +379,8 @@ signoff-early: $(BUILD)/detail_place.odb
 # Release 1.0 is signed off first, then ECO 1 on its own database, under the same arguments.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
+# the derivative's own arguments, for a first run that records its figures
+FL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 # own checks of a finished database in folder $(1), with the rtl of folder $(2); names end in $(3);
 # the floorplan is held to floorplan DEF $(4) and settings $(5)
@@ -402,7 +404,7 @@ signoff: views eco1-views eco1-checks four-lanes-views four-lanes-checks
 	signoff run signoff/$(DESIGN_TOP)_eco1.toml -D release=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_eco1 $(SIGNOFF_ARGS) \
 		|| failed="$$failed signoff_eco1"; \
 	$(call own_checks,$(ECO1_FLOW),$(ECO1)/src,_eco1,$(BUILD)/floorplan.def,$(SETTINGS)) \
-	signoff run signoff/$(FL_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_four_lanes $(SIGNOFF_ARGS) \
+	signoff run signoff/$(FL_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_four_lanes $(FL_SIGNOFF_ARGS) \
 		|| failed="$$failed signoff_four_lanes"; \
 	$(call own_checks,$(FL_FLOW),$(FL)/src,_four_lanes,$(FL_FLOW)/floorplan.def,$(FL_SETTINGS)) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; else echo "signoff: all passed"; fi
@@ -569,3 +571,8 @@ four-lanes-own-checks: four-lanes-views
 # the derivative's flow: make four-lanes-synth, four-lanes-place, four-lanes-views and so on
 four-lanes-%: $(FL)/src.done
 	$(FL_MAKE) $*
+
+# the derivative's lock, design and bench checks for CI, without the coverage and mutants of signoff-function-four-lanes
+.PHONY: signoff-function-four-lanes-ci
+signoff-function-four-lanes-ci: $(FL)/src.done
+	signoff run signoff/$(FL_NAME).toml --only lock,design,bench --out build/signoff/function_four_lanes_ci -j $(THREADS)

@@ -26,10 +26,11 @@ step() {
   fi
 }
 
+# releases 1.0 and 1.1
 step model make model
 step cases make cases-check
 step unit make unit
-step signoff-function make signoff-function THREADS="$threads"
+step signoff-function make signoff-function-ci THREADS="$threads"
 step bench make bench
 step eco1-model make eco1-model
 step eco1-cases make eco1-cases-check
@@ -42,6 +43,15 @@ step own-checks-refuse-bad make check-own-bad THREADS="$threads"
 step assertion-refuses-bad make check-assertion-bad
 step signoff-early make signoff-early THREADS="$threads"
 step equivalence make equiv THREADS="$threads"
+
+# four-lane derivative
+step four-lanes-model make four-lanes-model
+step four-lanes-cases make four-lanes-cases-check
+step four-lanes-signoff-function make signoff-function-four-lanes-ci THREADS="$threads"
+step four-lanes-flow make four-lanes-ci-flow THREADS="$threads"
+step four-lanes-scan make four-lanes-scan-check THREADS="$threads"
+step four-lanes-signoff-early make four-lanes-signoff-early THREADS="$threads"
+step four-lanes-equivalence make four-lanes-equiv THREADS="$threads"
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

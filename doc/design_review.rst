@@ -117,3 +117,48 @@ The plan of ECO 1, which adds STATUS.SATURATED to the routed database of release
      - minor
      - The ECO's patch covers the case generator and the case data as well as the model and the bench. The patched cases carry the model's flag, and the bench compares bits 7 to 0, after an abort and a fab reset too. Cases include a stage that clips in every lane, one that does not, and contributions on both sides of each boundary.
      - the patched bench in the ECO's sign-off and in CI (``test=saturation``, ``test=saturation_edges``, ``test=saturation_lanes``, ``test=saturation_flush``, ``test=saturation_core_reset``, ``test=saturation_fab_reset``), and mutants of the patched RTL
+
+Four-lane derivative
+--------------------
+
+The plan of the four-lane derivative, release 1.1's function at LANES = 4 on an outline of its own (:doc:`spec`, Derivative: four lanes), was reviewed in the same way before its layout. The die, the lane columns, the slice regions, the north pin pitch, the tracks for the 256-bit broadcast and the IR drop were recomputed and found sound. Three faults were serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - D1
+     - The derivative dropped out of CI, so a change to the shared Makefile, scripts or flow settings could break it unseen.
+     - serious
+     - CI runs the derivative's model, the check of its case data, its sign-off lock, design and bench checks, its flow through detailed placement with the floorplan check, the early sign-off run and the equivalence proof, as steps named ``four-lanes-*`` in scripts/ci.sh.
+     - the ``four-lanes-*`` steps of CI, each shown failing on a bad input in runs/ci-four-lanes.rst
+   * - D2
+     - An outline taken from an outdated synthesis is wrong for good, because the outline does not grow: run lanes' 12,582 um^2 of cells, from before the long-path fixes, would give a die about 13% larger and a starting utilization of 48%.
+     - serious
+     - The outline is derived once, by the floorplan stage with a die width of 0, from the synthesis of the derivative's own sources with release 1.0's settings, and fixed in flow/four_lanes.tcl.
+     - runs/four-lanes-synth.rst and the derivation in :doc:`spec`, then the goals check once the die area is added to the locked limits (open until then)
+   * - D3
+     - A draft of the derivative's limits relaxed the cell ceiling to 142,000, against the specification's 104,000.
+     - serious
+     - The locked limits keep cells at 104,000, as release 1.0's do.
+     - the size check of the derivative's sign-off against cells = 104,000
+   * - D4
+     - At four lanes the north hop from the pin register at the east end of the edge to lane 0's staging register is about 230 um, not 210 um. It still fits one cycle.
+     - minor
+     - The budget table gives the hop at four lanes one cycle for up to about 230 um of wire. The routed hop is 212.1 um with +382 ps of slack, and the worst pin-register-to-staging path has +371.8 ps (run four-lanes-route-1).
+     - the placed and signed-off timing of the north hop (run four-lanes-route-1), and the budget table in :doc:`spec`
+   * - D5
+     - The parent demand depends on P / N. It is LANES x P / (8 N) beats a cycle, so four lanes fill the parent port at P = 2N.
+     - minor
+     - :doc:`spec` gives the demand in P and N, and the workload case's N = 256 and P = 272, for which four lanes need 0.53 parent beats a cycle.
+     - the goals check on the workload at four lanes (``child_per_lane_kcycle`` at least 490, ``bench_lanes`` 4), and the P and N given in :doc:`spec`
+   * - D6
+     - The views of releases 1.x and of the derivative both define the cell ``ffbp_engine``, at different sizes, so a chip that takes views of both carries two cells of one name.
+     - minor
+     - :doc:`integration` lists the files of each configuration and requires that the views of releases 1.x and of the derivative are never mixed in one chip. The derivative's files carry ``_four_lanes`` in their names and lie in their own build folder.
+     - the view report of each configuration (abstract SIZE against its own routed die), and :doc:`integration`

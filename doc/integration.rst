@@ -96,10 +96,75 @@ Release 1.1 is release 1.0 with one functional change, STATUS bit 7 SATURATED (:
 - The constraints of both modes are unchanged.
 - The netlist and parasitics hold 209 more cells and 4 fewer. Scan chain 0 holds 209 ``fab_clk`` registers, and chains 2, 4 and 6 hold two, one and one more ``core_clk`` registers than in 1.0.
 
+Four-lane derivative
+--------------------
+
+The four-lane derivative is release 1.1's function built with four lanes and eight macros on an outline of its own (:doc:`spec`, Derivative: four lanes). Its 585 ports lie on the same edges and layers as in release 1.x, its constraints of both modes are the committed files of release 1.x, and its port budgets are release 1.0's. In the registers only INFO.LANES differs, which reads 4.
+
+``make four-lanes-views`` writes the derivative's views from its own routed database, reads them as above into ``build/four_lanes/flow/views/report.txt``, and found no fault there (run four-lanes-route-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``build/four_lanes/flow/ffbp_engine_four_lanes.gds``
+   * - abstract
+     - ``build/four_lanes/flow/views/ffbp_engine_four_lanes.lef``
+   * - timing, slow and fast corners
+     - ``build/four_lanes/flow/views/ffbp_engine_four_lanes_ss.lib``, ``build/four_lanes/flow/views/ffbp_engine_four_lanes_ff.lib``
+   * - netlist
+     - ``build/four_lanes/flow/views/ffbp_engine_four_lanes.v``
+   * - parasitics
+     - ``build/four_lanes/flow/views/ffbp_engine_four_lanes.spef``
+   * - constraints, both modes
+     - ``build/four_lanes/flow/views/ffbp_engine_four_lanes_func.sdc``, ``build/four_lanes/flow/views/ffbp_engine_four_lanes_shift.sdc``
+
+The views differ from those of release 1.1 as follows (run four-lanes-route-1):
+
+- The abstract's SIZE is 200.448 x 125.280 um (25,112 um^2), 1.6:1, and equals the die of the routed database. The pins keep their groups, edges and layers, and the 258 north pins and the 147 south pins are spread over the wider lane area. VDD and VSS are each 18 straps on M9.
+- The GDS holds eight instances of the empty ``fakeregfile_128x64``.
+- The timing views carry the derivative's own clock insertion and arcs, and the top must balance its clock to the pins with these and not with those of release 1.x.
+- The scan chains of ``core_clk`` are longer. Chains 1 to 6 hold 2,027 registers each and chain 7 holds 2,022, while chain 0 holds the 209 ``fab_clk`` registers as in release 1.1.
+
+The derivative needs a wider slot on the chip than release 1.x: a south edge of about 200.4 um instead of 175.4 um, and a height of about 125.3 um instead of 109.6 um. It is placed unrotated, with its ports facing the same neighbours. The memory bridge must order the parent beats for groups of four descriptors, because a group is LANES descriptors (:doc:`interface`, Parent port).
+
+Releases and their files
+------------------------
+
+The views of releases 1.0 and 1.1 and those of the derivative all define the cell ``ffbp_engine``, with the same ports and different sizes, netlists, timing and layouts. A netlist instance of ``ffbp_engine`` does not say which one it is, and a tool given two definitions of one cell can take either. The views of releases 1.x and of the derivative must therefore never be mixed in one chip. Both copies of the engine come from one configuration, and the chip's abstracts, timing views, netlist, parasitics and GDS hold one definition of ``ffbp_engine``. The files are told apart by their folders and names, because the cell inside them is the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - die (um)
+     - views and layout
+     - added to release 1.0's sources and flow
+     - sign-off configuration
+   * - release 1.0
+     - 175.392 x 109.62
+     - ``build/flow/views/ffbp_engine*``, ``build/flow/ffbp_engine.gds``
+     - none
+     - ``signoff/ffbp_engine.toml``
+   * - release 1.1
+     - 175.392 x 109.62
+     - ``build/eco1/flow/views/ffbp_engine*``, ``build/eco1/flow/ffbp_engine.gds``
+     - ``eco/*.patch``, ``flow/eco1.tcl``
+     - ``signoff/ffbp_engine_eco1.toml``
+   * - four-lane derivative
+     - 200.448 x 125.280
+     - ``build/four_lanes/flow/views/ffbp_engine_four_lanes*``, ``build/four_lanes/flow/ffbp_engine_four_lanes.gds``
+     - ``eco/*.patch``, ``four_lanes/*.patch``, ``flow/four_lanes.tcl``
+     - ``signoff/ffbp_engine_four_lanes.toml``
+
+The view report of each configuration fails when the abstract's SIZE differs from the die of that configuration's own routed database, and it records both, so a set of views can be matched to its configuration by its report. Releases 1.0 and 1.1 share the file names and the size, and their views are told apart by their folders alone.
+
 Placement and power
 -------------------
 
-The block is a rectangle 175.392 x 109.62 um, exactly 1.6 times as wide as high (the abstract's SIZE, and the die of the routed database), placed unrotated, so that the parent port faces north towards the memory bridge, the child port faces south onto the image writer, and the descriptor, register, clock, reset and scan pins face west. Signal wires run on M2 to M7. M1 holds the cells' pins and, with M2, the VDD and VSS rails along the rows; signals reach M1 only through the vias onto cell pins, and no signal wire runs on M1. M8 and M9 carry only the block's power grid, and its supply pins (VDD, VSS) are its M9 straps, which the chip grid joins from above. The top must not route signals over the block on M8 and M9.
+The block of release 1.x is a rectangle 175.392 x 109.62 um, exactly 1.6 times as wide as high (the abstract's SIZE, and the die of the routed database), placed unrotated, so that the parent port faces north towards the memory bridge, the child port faces south onto the image writer, and the descriptor, register, clock, reset and scan pins face west. Signal wires run on M2 to M7. M1 holds the cells' pins and, with M2, the VDD and VSS rails along the rows; signals reach M1 only through the vias onto cell pins, and no signal wire runs on M1. M8 and M9 carry only the block's power grid, and its supply pins (VDD, VSS) are its M9 straps, which the chip grid joins from above. The top must not route signals over the block on M8 and M9.
 
 Each lane's range, square-root, interpolator, ring read, staging and rotator registers are placed in bit-ordered slices beside and below the lane's macro stack by ``flow/slices.tcl``, and ``scripts/slice_report.py`` measures the routed database against their sites; doc/spec.rst (Slice placement) describes both. In run route-5, 99.0% of the 5,766 slice registers lay within two rows of their sites (lanes 0, 1 and 2: 99.2%, 98.9%, 98.8%; target 95%), as runs/slices-route-5.txt records.
 

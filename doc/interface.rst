@@ -3,6 +3,8 @@ Interface of the merge engine
 
 ``ffbp_engine`` is seen from outside through four transfer ports, two clocks with their resets, and the scan ports. Everything on this page is observable at the pins and is what the testbench checks. The arithmetic behind the child samples is defined in :doc:`spec`.
 
+The page holds for releases 1.0 and 1.1 and for the four-lane derivative, which is release 1.1 built with four lanes (:doc:`spec`, Derivative: four lanes). Its ports, registers and transfer rules are release 1.1's, and only INFO.LANES reads differently. Note that a group is LANES descriptors, so the order of the parent beats of a stage follows that value (Parent port).
+
 A transfer on a valid/ready port takes place at a rising edge of ``core_clk`` at which both valid and ready are high. Once valid is high, the sender holds valid and data until the transfer. A receiver may raise or lower ready at any time. Every output of the engine comes from a register.
 
 Ports
@@ -158,7 +160,7 @@ Beats of one beam leave in range order. Beats of different beams interleave in a
 Throughput
 ----------
 
-Each lane delivers one child sample every two cycles while its parent data is present and the child port takes its beats, so four lanes deliver two samples a cycle. Beams of one lane follow each other without a gap when the next descriptor has arrived.
+Each lane delivers one child sample every two cycles while its parent data is present and the child port takes its beats, so the three lanes of release 1.x deliver 1.5 samples a cycle and the four of the derivative deliver two. Beams of one lane follow each other without a gap when the next descriptor has arrived. The parent beats that this rate needs grow with P / N, and with four lanes a stage with P = 2N fills the parent port (:doc:`spec`, Flow control).
 
 Errors
 ------
@@ -270,7 +272,7 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - 3:0 LANES
      - RO
      - LANES
-     - lane count of the build
+     - lane count of the build: 3 in releases 1.0 and 1.1, 4 in the four-lane derivative
 
 SATURATED is 1 when the rotator of any lane has saturated the I or the Q part of a contribution of the current stage (see :doc:`spec`, Arithmetic, step 6). A rotation can raise \|I\| or \|Q\| by up to a factor of sqrt(2), so a parent sample near full scale can clip. Software that chooses the scale of a stage's input can then scale it down and run the stage again. Like bits 1 to 5, SATURATED is cleared at every rising edge of ENABLE in the core domain, including one whose stage is refused, keeps its value after DONE, after an abort and through a flush, is cleared by a core reset and is kept through a register reset. It is set at least one ``core_clk`` cycle before DONE, so a read that returns DONE also returns the stage's final SATURATED. After an abort it holds what the contributions that had left the rotator set, so a saturated contribution that was still in a lane when the stage ended may or may not have set it. It is added in release 1.1, and in release 1.0 bit 7 reads 0.
 

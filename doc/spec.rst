@@ -170,7 +170,7 @@ Parent write path. The parent pins are registered in a bank along the north edge
 
 Child output. ``chd_valid``, ``chd_data``, ``chd_beam`` and ``chd_last`` come from registers at the south edge. ``chd_ready`` from the pin is the load enable of those registers, and the arbiter chooses the next beat a cycle ahead, so the port moves a beat in every cycle that ``chd_ready`` is high, and never repeats or drops one. Each lane assembles four samples into a beat and has a two-beat buffer. The arbiter serves the lanes round-robin.
 
-Throughput. LANES lanes deliver LANES / 2 child samples a cycle, which is LANES / 8 beats a cycle on a port that carries one. The parent demand is at most two samples a lane every two cycles, LANES / 8 beats a cycle on a port that carries one.
+Throughput. LANES lanes deliver LANES / 2 child samples a cycle, which is LANES / 8 beats a cycle on a port that carries one. The parent demand depends on the window length, because a lane takes P samples of each parent for every N child samples. At full rate LANES lanes need LANES x P / (8 N) parent beats a cycle on a port that carries one, which is LANES / 8 at P = N and fills the port at P = 2N with four lanes. Where the demand exceeds one beat a cycle, the parent port sets the rate, at most 4 N / P child samples a cycle.
 
 Clocks, resets and test
 -----------------------
@@ -254,6 +254,8 @@ Timing budgets
      - 1000 - 650 - 30 = 320 ps for buffer, wire and setup
    * - north pin register to staging register
      - one cycle, up to about 160 um of wire
+   * - north pin register to staging register, four-lane derivative
+     - one cycle, up to about 230 um of wire
    * - macro read to register
      - 218 ps access (typical view, 10% derate) plus the 4:1 select
    * - south register to output
@@ -268,3 +270,107 @@ Timing budgets
      - one 30-bit carry chain and a select each
 
 SLVT cells are at most 32% of all cells, and LVT is free. Port registers are placed at their pins.
+
+Derivative: four lanes
+----------------------
+
+The four-lane derivative is release 1.1's function (release 1.0 with ECO 1, which adds STATUS bit 7 SATURATED) built at LANES = 4, with eight ``fakeregfile_128x64`` macros, on an outline of its own. Its top module is still ``ffbp_engine``. The ports, clocks, modes, constraints (``constraints/*.sdc``, unchanged) and port budgets are those of release 1.0, and so is every target of this specification except the die area, which the derivative takes from its own synthesis by the same 54% rule. At the pins and registers only INFO.LANES tells it apart from release 1.1 (:doc:`interface`).
+
+Configuration
+~~~~~~~~~~~~~
+
+``make four-lanes-src`` writes the derivative's sources to ``build/four_lanes/src``. It copies the locked RTL, testbench, model and case generator, applies ECO 1's patches from ``eco/``, and then applies ``four_lanes/rtl.patch`` and ``four_lanes/cases.patch``. The RTL patch sets the top's default LANES to 4, because the sign-off bench instantiates the top without parameters. The case patch holds the case data at four lanes as the patched generator writes it (``make four-lanes-cases-patch``), and ``make four-lanes-cases-check`` compares the two.
+
+The flow is the same Makefile and scripts, run in ``build/four_lanes`` with ``flow/four_lanes.tcl`` read on top of ``flow/settings.tcl``. Every target of the flow has a counterpart named ``four-lanes-<target>``, for example ``make four-lanes-place`` and ``make four-lanes-views``. The derivative's settings hold its outline and turn on setup repair at placement (``place(setup_repair)`` 1 with a margin of 10 ps), which is off for release 1.x.
+
+Sign-off is configured by ``signoff/ffbp_engine_four_lanes.toml`` (level ``ffbp_engine_four_lanes``). It includes the locked limits ``signoff/ffbp_engine_four_lanes.limits.toml``, which are release 1.0's limits, cells at 104,000 among them, with the bench required to run at exactly four lanes (``bench_lanes``). They hold no die area yet. The die derived below is added to them as a goal, and it does not grow.
+
+Outline
+~~~~~~~
+
+The outline was derived once, by the floorplan stage with a die width of 0, from the synthesis of the derivative's sources with release 1.0's synthesis settings (run four-lanes-synth). That netlist has 74,281 cells, 14,393 of them registers, with 10,848.2 um^2 of standard cells by LEF area, against 8,372.1 um^2 for release 1.0 at freeze, and 8 x 8.36 x 33.6 = 2,247.2 um^2 of macros. SLVT cells are 10.6% of its standard cells. The derivation is that of release 1.0's first outline (Floorplan), except that the ratio of 1.6 applies to the die:
+
+- The core needs (10,848.2 + 2,247.2) / 0.54 = 24,250.7 um^2.
+- A die 1.6 times as wide as high whose core, 1.35 um smaller on each side, has that area takes 25,122.3 um^2. Its height is rounded down to whole rows of 0.27 um, 464 rows or 125.28 um, and its width is 1.6 x 125.28 = 200.448 um, exactly 3,712 sites of 0.054 um.
+- The die is then 200.448 x 125.280 um = 25,112.1 um^2, exactly 1.6:1, and the core is 197.748 x 122.580 um (3,662 sites by 454 rows), which starts at 54.0% utilization.
+
+The outline is fixed in ``flow/four_lanes.tcl``, and the floorplan script and check hold it to whole sites and rows and to 1.6:1 as for release 1.x. The die is 31% larger than release 1.x's die of 175.392 x 109.62 um.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is release 1.0's at four columns, placed by the same scripts from the core and die:
+
+- Four lane columns of (197.748 - 16.2) / 4 = 45.387 um lie beside the 16.2 um west strip. Each lane's stack stands on its column's west side below the 6 um north band, bank E over bank O as in release 1.0.
+- The slice region beside a stack runs from the stack's halo to the column's east edge, about 32 um against about 39 um at three lanes, so more of each lane's slices are placed below the stack.
+- The 258 north pins are spread from the lanes' west edge to 2 um short of the core's east edge, 179.5 um, at a step of 0.696 um.
+- The ``core_clk`` trunk runs to the centre of the lane area, as in release 1.0.
+- The power grid has the same layers and pitch over the eight macros, and the IR drop analysis counts 2 mW for each of them.
+- Scan is stitched into eight chains, chain 0 on ``fab_clk`` and chains 1 to 7 on ``core_clk``.
+
+Placement with ideal clocks missed setup at SS by 79.8 ps without repair (run four-lanes-place). The failing paths are chains of full adders in regular-Vt cells, as synthesis left them, in lane 0's range generator and lane 3's rotator. Setup repair at placement closes them, and the derivative's settings turn it on for that reason.
+
+.. list-table:: Layout of the four-lane derivative
+   :header-rows: 1
+
+   * - figure
+     - result
+     - run
+   * - setup at SS, ideal clocks, placed without repair
+     - -79.8 ps
+     - four-lanes-place
+   * - setup at SS, ideal clocks, placed with setup repair
+     - +16.1 ps
+     - four-lanes-place
+   * - slice registers within two rows of their sites, placed
+     - 99.0% of 7,688 (lanes 0 to 3: 99.0%, 99.0%, 99.5%, 98.5%)
+     - four-lanes-place
+   * - setup at SS, routed
+     - +21.8 ps
+     - four-lanes-route-1
+   * - hold at FF, routed, func and shift
+     - +12.6 ps, +8.7 ps
+     - four-lanes-route-1
+   * - cells, cell area, utilization, routed
+     - 81,772, 12,263.8 um^2, 60.4%
+     - four-lanes-route-1
+   * - ``core_clk`` insertion at SS
+     - 318.6 ps
+     - four-lanes-route-1
+   * - router markers
+     - 0
+     - four-lanes-route-1
+   * - scan chain lengths
+     - 209 in chain 0, 2,027 in each of chains 1 to 6, 2,022 in chain 7
+     - four-lanes-route-1
+   * - faults in the view report
+     - 0
+     - four-lanes-route-1
+
+The routed figures are those of the flow's own final reports.
+
+North hop
+~~~~~~~~~
+
+The north pins spread over a wider edge at four lanes, so the hop from a pin register to the staging register of a far lane is longer. The budget table gives it one cycle for up to about 230 um of wire. The longest hop in the routed database runs from the pin register ``u_loader.pin_data[252]`` at the east end of the north edge (x 192.8 um) to lane 0's staging register ``u_loader.stage_data[0][252]`` (x 35.8 um, y 62.8 um).
+
+.. list-table:: North paths at SS in func mode, routed (run four-lanes-route-1)
+   :header-rows: 1
+
+   * - path
+     - length
+     - slack
+   * - ``par_data`` to pin register, worst
+     -
+     - +27.9 ps
+   * - pin register to staging register, worst
+     -
+     - +371.8 ps
+   * - ``u_loader.pin_data[252]`` to ``u_loader.stage_data[0][252]``, longest
+     - 212.1 um (Manhattan)
+     - +382 ps
+
+Throughput
+~~~~~~~~~~
+
+Four lanes deliver two child samples a cycle, half a beat a cycle on the child port. The parent demand, 4 P / (8 N) beats a cycle (Flow control), depends on the stage. The workload case at four lanes has N = 256 and P = 272 (its ``stage.hex``), so it needs 4 x 272 / 2048 = 0.53 parent beats a cycle, and a stage with P = 2N would fill the parent port. In the sign-off bench's run ``test=workload`` at four lanes the engine delivered 1,998 child samples per 1000 cycles, which is 499.5 a lane against the goal of 490 (``child_per_lane_kcycle``, with ``bench_lanes`` at 4).

@@ -166,3 +166,53 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 9,729
      - 63,932
+   * - :doc:`four-lanes-synth`
+     - fd40c84
+     - four-lane derivative, synthesis with release 1.0's settings, cells by unit, outline derived
+     - -27 (estimate)
+     -
+     -
+     -
+     -
+     - 10,848
+     - 74,281
+   * - :doc:`four-lanes-function`
+     - fd40c84
+     - four-lane derivative, model, cases, bench in both simulators, sign-off lock, design, bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`four-lanes-place`
+     - fd40c84
+     - four-lane derivative, detailed placement, without and with setup repair; release 1.0 rebuilt, final DEF unchanged
+     - -79.8 and +16.1
+     - -443.0 and 0
+     -
+     -
+     -
+     - 12,289 and 11,927
+     - 79,363 and 78,751
+   * - :doc:`four-lanes-route-1`
+     - fd40c84
+     - four-lane derivative, routed, ECO stage (nothing to repair), GDS, views, sign-off 28 passed, record failed (no row yet)
+     - +25.6
+     - 0
+     - +9.1 (FF)
+     - 101 gcell edges, 51 after repair
+     - 0
+     - 12,264
+     - 81,772
+   * - :doc:`ci-four-lanes`
+     - fd40c84, 90bfa8a
+     - CI with the derivative's steps, timed twice, each new step failing on a bad input
+     -
+     -
+     -
+     -
+     -
+     -
+     -

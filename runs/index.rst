@@ -216,3 +216,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      -
      -
      -
+   * - :doc:`four-lanes-signoff`
+     - 2920198
+     - make signoff: release 1.0 and ECO 1 with the record check, the derivative with --record, SIGNOFF PASS for all three, own checks passed
+     - +25.6
+     - 0
+     - +9.1 (FF)
+     -
+     - 0
+     - 12,264
+     - 81,772

@@ -28,9 +28,20 @@ Release 1.0's and ECO 1's own checks passed as in run :doc:`release-1.1`, and so
 CI
 --
 
-``.ci/run`` on a clean clone of a71bf82 with an empty HOME passed 23 steps with none failed in 1,251 s, while the derivative's sign-off above ran beside it. The longest steps were the two early runs (206 s and 213 s), the planted assertion faults (142 s), the testbench (119 s) and the unit benches (99 s). The derivative's steps took 428 s in all.
+``.ci/run`` on a clean clone of a71bf82 with an empty HOME passed 23 steps with none failed in 1,251 s, while the derivative's sign-off above ran beside it, and on 7ed6d90 in 1,209 s beside the record check below. The longest steps were the two early runs (206 s and 213 s), the planted assertion faults (142 s), the testbench (119 s) and the unit benches (99 s). The derivative's steps took 428 s in all.
 
 Not run
 -------
 
-The derivative was not rebuilt from a clean checkout, which release 2.0 will need once its die area is in its locked limits. No whole run compared its figures with runs/signoff.csv before f6da9b5.
+The derivative was not rebuilt from a clean checkout, which release 2.0 will need once its die area is in its locked limits.
+
+Record check
+------------
+
+A second whole run of ``signoff/ffbp_engine_four_lanes.toml`` at f6da9b5 (8 jobs, 41 minutes, on the same database) compared the derivative's figures with the rows just written:
+
+::
+
+   PASS  faults       3 of 3 items passed, 198 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ffbp_engine_four_lanes: 30 passed; not applicable: frozen, antenna, rebuilt, levels

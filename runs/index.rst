@@ -226,3 +226,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 12,264
      - 81,772
+   * - :doc:`four-lanes-signoff` (record check)
+     - f6da9b5
+     - the derivative's whole sign-off compared with runs/signoff.csv, SIGNOFF PASS (30 passed)
+     - +25.6
+     - 0
+     - +9.1 (FF)
+     -
+     - 0
+     - 12,264
+     - 81,772

@@ -346,8 +346,14 @@ Placement with ideal clocks missed setup at SS by 79.8 ps without repair (run fo
    * - faults in the view report
      - 0
      - four-lanes-route-1
+   * - sign-off setup at SS (func, shift) and hold (worst, FF shift)
+     - +25.6 ps, +6.34 ns, +9.1 ps
+     - four-lanes-signoff
+   * - sign-off static IR drop (VDD, VSS), 2 mW a macro
+     - 1.42%, 1.37%
+     - four-lanes-signoff
 
-The routed figures are those of the flow's own final reports.
+The routed figures above the sign-off rows are those of the flow's own final reports.
 
 North hop
 ~~~~~~~~~

@@ -94,4 +94,8 @@ figure = "bench_lanes"
 min = 4
 max = 4
 
-# outline: 54% starting utilization at the synthesis of the four-lane sources, 1.6:1; it joins here as a die-area goal and does not grow
+# outline: 54% starting utilization at the first synthesis of the four-lane sources
+# (10,848.2 um^2 of cells and 2,247.2 um^2 of macros), die 200.448 x 125.280 um at 1.6:1; it does not grow
+[[goal]]
+figure = "die_area_um2"
+max = 25113

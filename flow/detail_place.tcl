@@ -13,6 +13,10 @@ repair_design
 if {$place(setup_repair)} {
   repair_timing -setup -setup_margin $place(setup_margin)
 }
+# room beside pin-dense cells, as in global placement
+foreach {masters left right} $place(padding) {
+  set_placement_padding -masters [get_lib_cells $masters] -left $left -right $right
+}
 global_connect
 detailed_placement -max_displacement $place(max_displacement)
 

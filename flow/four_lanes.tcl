@@ -10,3 +10,25 @@ set floorplan(die_height) 125.28
 # (runs/four-lanes-place.rst), so the placed design gets setup repair before the clock tree
 set place(setup_repair) 1
 set place(setup_margin) 10
+
+# slices (runs/four-lanes-route-2.rst)
+# the 272-bit parent sample is dealt to the staging registers of all four lanes, so each inner stack
+# is crossed by that many wires on M6, the only horizontal layer over the macros; staging columns of 64
+# rows spread them over 35 um of the stack's height instead of 18
+set slices(unit_rows) {staging_even 64 staging_odd 64 range 48}
+# the range generator's flops at the common density left no room for its adders: its band was 90 to
+# 97% full over 20 um, and the global routes over it ran short of M2 and M4 beside the M5 straps; at
+# 0.4 and 48 rows flops and adders fit
+set slices(unit_density) {range 0.4}
+
+# full adders carry five signal pins in 14 sites and filled the gaps between the range generator's
+# flops; a site kept free on each side spreads them
+set place(padding) {FAx1_ASAP7_75t_* 1 1}
+
+# route: detailed routing starts only from a global route with no gcell edge over capacity
+set route(overflow_limit) 0
+
+# post-route ECO: the routed setup and hold are held at least at those of the layout before
+# (run four-lanes-route-1: +21.8 ps setup, +8.7 ps hold at FF in shift mode)
+set eco(setup_margin) 25
+set eco(hold_margin) 10

@@ -7,6 +7,11 @@ read_constraints $::env(FUNC_SDC)
 # scan_en gets its own tree once the chains are stitched
 set_dont_touch [get_nets scan_en]
 
+# room beside pin-dense cells: masters left right, in sites
+foreach {masters left right} $place(padding) {
+  set_placement_padding -masters [get_lib_cells $masters] -left $left -right $right
+}
+
 # the slice registers stand firm while the rest is spread around them
 global_placement -timing_driven -density $place(density) -random_seed $place(seed)
 

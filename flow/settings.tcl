@@ -63,6 +63,9 @@ set scan(band_height) 10.8
 # slices
 set slices(density) 0.55
 set slices(max_rows) 32
+# units whose columns take another number of rows, or whose flops another density: unit value ...
+set slices(unit_rows) {}
+set slices(unit_density) {}
 set slices(east_units) {range staging_even read interp staging_odd sqrt}
 set slices(south_units) {rotator}
 set slices(centre_unit) read
@@ -78,6 +81,8 @@ set slices(unit_staging) {loader stage}
 set place(density) 0.62
 set place(seed) 1
 set place(max_displacement) 10
+# cells kept apart in placement: masters left right (sites) ...
+set place(padding) {}
 set place(setup_repair) 0
 set place(setup_margin) 0
 
@@ -103,6 +108,8 @@ set clock_tree(hold_margin) 15
 set route(adjustment) 0.25
 set route(congestion_iterations) 100
 set route(setup_limit) -20
+# most gcell edges over capacity with which detailed routing may start; -1 reports them only
+set route(overflow_limit) -1
 set route(fillers) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route(time_limit) 5400
 

@@ -114,9 +114,24 @@ proc unit_columns {entries unit} {
   return [lsort -integer -index 0 [lsort -dictionary -index 1 $order]]
 }
 
+# most rows in a column of a unit, and the density of its flops: its own setting, or the common one
+proc unit_rows {unit} {
+  if {[dict exists $::slices(unit_rows) $unit]} {
+    return [dict get $::slices(unit_rows) $unit]
+  }
+  return $::slices(max_rows)
+}
+
+proc unit_density {unit} {
+  if {[dict exists $::slices(unit_density) $unit]} {
+    return [dict get $::slices(unit_density) $unit]
+  }
+  return $::slices(density)
+}
+
 # bands of columns between x0 and x1: columns of one depth abut, and the gap after each depth keeps
 # the flops at the slice density; a vector taller than the band is cut into several columns
-proc plan_unit {columns x0 x1} {
+proc plan_unit {columns x0 x1 max_rows density} {
   global row_height site_width slices
   set plan {}
   set x $x0
@@ -125,15 +140,15 @@ proc plan_unit {columns x0 x1} {
   set previous_depth ""
   foreach column $columns {
     lassign $column column_depth vector bits
-    for {set first 0} {$first < [llength $bits]} {incr first $slices(max_rows)} {
-      set part [lrange $bits $first [expr {$first + $slices(max_rows) - 1}]]
+    for {set first 0} {$first < [llength $bits]} {incr first $max_rows} {
+      set part [lrange $bits $first [expr {$first + $max_rows - 1}]]
       set width 0
       foreach bit $part {
         set width [expr {max($width, [[[lindex $bit 1] getMaster] getWidth])}]
       }
       set width [expr {int(ceil(double($width) / $site_width)) * $site_width}]
       if {$previous_depth ne "" && $column_depth != $previous_depth} {
-        set x [expr {$x + int(ceil($width * (1.0 / $slices(density) - 1) / $site_width)) * $site_width}]
+        set x [expr {$x + int(ceil($width * (1.0 / $density - 1) / $site_width)) * $site_width}]
       }
       set previous_depth $column_depth
       if {$x + $width > $x1} {
@@ -264,7 +279,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set seen_centre 0
   foreach unit $slices(east_units) {
     if {![dict exists $members $unit]} continue
-    set planned [plan_unit [unit_columns [dict get $members $unit] $unit] $x0 $x1]
+    set planned [plan_unit [unit_columns [dict get $members $unit] $unit] $x0 $x1 [unit_rows $unit] [unit_density $unit]]
     dict set plans $unit $planned
     set rows [lindex $planned 0]
     if {$unit eq $slices(centre_unit)} {
@@ -291,7 +306,8 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   set y_top [on_row [expr {$stack_y0 - 2 * $halo}]]
   foreach unit [concat $below $slices(south_units)] {
     if {![dict exists $members $unit]} continue
-    lassign [plan_unit [unit_columns [dict get $members $unit] $unit] [expr {$column_x0 + $site_width}] $x1] rows plan
+    lassign [plan_unit [unit_columns [dict get $members $unit] $unit] [expr {$column_x0 + $site_width}] $x1 \
+      [unit_rows $unit] [unit_density $unit]] rows plan
     if {$y_top - $rows * $row_height < [$core yMin]} {
       fail "no room left for the $unit slices of lane $lane"
     }

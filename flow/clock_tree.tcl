@@ -106,6 +106,7 @@ if {[llength $roots] != 1} {
 }
 set macro_source [[[lindex $roots 0] findITerm Y] getNet]
 set buffer_master [$db findMaster $clock_tree(macro_buffer)]
+set macro_buffers {}
 foreach inst [macros] {
   set macro_net [clock_net_named [$inst getName]_clock]
   foreach name {rclk wclk} {
@@ -113,7 +114,27 @@ foreach inst [macros] {
   }
   set box [[$inst findITerm rclk] getBBox]
   set x [expr {[$box xMax] + [dbu [expr {$floorplan(macro_halo) + 0.5}]]}]
-  add_clock_buffer $buffer_master [$inst getName]_clock_buffer $macro_source $macro_net $x [$box yMin]
+  lappend macro_buffers [add_clock_buffer $buffer_master [$inst getName]_clock_buffer $macro_source $macro_net $x [$box yMin]]
+}
+
+# with clock_tree(macro_root), the macro buffers get a root buffer of their own on the tap net, at the
+# middle of the macro buffers, rather than the register tree's root, wherever the tree builder put it
+if {$clock_tree(macro_root) ne ""} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $macro_buffers {
+    set box [$inst getBBox]
+    incr sum_x [$box xMin]
+    incr sum_y [$box yMin]
+  }
+  set macro_root_net [clock_net_named core_clk_macro_root]
+  set macro_root [add_clock_buffer [$db findMaster $clock_tree(macro_root)] core_clk_macro_root_buffer $tap_net \
+    $macro_root_net [expr {$sum_x / [llength $macro_buffers]}] [expr {$sum_y / [llength $macro_buffers]}]]
+  foreach inst $macro_buffers {
+    set iterm [$inst findITerm A]
+    $iterm disconnect
+    $iterm connect $macro_root_net
+  }
 }
 
 detailed_placement

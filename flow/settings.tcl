@@ -102,6 +102,8 @@ set clock_tree(max_skew) 25
 set clock_tree(max_slew) 50
 set clock_tree(cluster_size) 24
 set clock_tree(macro_buffer) BUFx4f_ASAP7_75t_L
+# a root buffer of the macros' own on the tap net, or empty for the register tree's root buffer
+set clock_tree(macro_root) {}
 set clock_tree(hold_margin) 15
 
 # route

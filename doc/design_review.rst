@@ -141,7 +141,7 @@ The plan of the four-lane derivative, release 1.1's function at LANES = 4 on an 
      - An outline taken from an outdated synthesis is wrong for good, because the outline does not grow: run lanes' 12,582 um^2 of cells, from before the long-path fixes, would give a die about 13% larger and a starting utilization of 48%.
      - serious
      - The outline is derived once, by the floorplan stage with a die width of 0, from the synthesis of the derivative's own sources with release 1.0's settings, and fixed in flow/four_lanes.tcl.
-     - runs/four-lanes-synth.rst and the derivation in :doc:`spec`, then the goals check once the die area is added to the locked limits (open until then)
+     - runs/four-lanes-synth.rst and the derivation in :doc:`spec`, and the goals check of the derivative's sign-off against ``die_area_um2`` at most 25,113 in the locked limits (run four-lanes-route-2; closed)
    * - D3
      - A draft of the derivative's limits relaxed the cell ceiling to 142,000, against the specification's 104,000.
      - serious
@@ -150,8 +150,8 @@ The plan of the four-lane derivative, release 1.1's function at LANES = 4 on an 
    * - D4
      - At four lanes the north hop from the pin register at the east end of the edge to lane 0's staging register is about 230 um, not 210 um. It still fits one cycle.
      - minor
-     - The budget table gives the hop at four lanes one cycle for up to about 230 um of wire. The routed hop is 212.1 um with +382 ps of slack, and the worst pin-register-to-staging path has +371.8 ps (run four-lanes-route-1).
-     - the placed and signed-off timing of the north hop (run four-lanes-route-1), and the budget table in :doc:`spec`
+     - The budget table gives the hop at four lanes one cycle for up to about 230 um of wire. The routed hop is 216.5 um with +406.6 ps of slack, which is also the worst pin-register-to-staging path (run four-lanes-route-2; 212.1 um, +382 ps and +371.8 ps in run four-lanes-route-1).
+     - the placed and signed-off timing of the north hop (runs four-lanes-route-1 and four-lanes-route-2), and the budget table in :doc:`spec`
    * - D5
      - The parent demand depends on P / N. It is LANES x P / (8 N) beats a cycle, so four lanes fill the parent port at P = 2N.
      - minor

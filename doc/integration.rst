@@ -101,7 +101,7 @@ Four-lane derivative
 
 The four-lane derivative is release 1.1's function built with four lanes and eight macros on an outline of its own (:doc:`spec`, Derivative: four lanes). Its 585 ports lie on the same edges and layers as in release 1.x, its constraints of both modes are the committed files of release 1.x, and its port budgets are release 1.0's. In the registers only INFO.LANES differs, which reads 4.
 
-``make four-lanes-views`` writes the derivative's views from its own routed database, reads them as above into ``build/four_lanes/flow/views/report.txt``, and found no fault there (run four-lanes-route-1).
+``make four-lanes-views`` writes the derivative's views from its own routed database, reads them as above into ``build/four_lanes/flow/views/report.txt``, and found no fault there (runs four-lanes-route-1 and four-lanes-route-2). Release 2.0 is the derivative, signed off from a clean checkout together with releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ The views of releases 1.0 and 1.1 and those of the derivative all define the cel
      - ``build/eco1/flow/views/ffbp_engine*``, ``build/eco1/flow/ffbp_engine.gds``
      - ``eco/*.patch``, ``flow/eco1.tcl``
      - ``signoff/ffbp_engine_eco1.toml``
-   * - four-lane derivative
+   * - four-lane derivative (release 2.0)
      - 200.448 x 125.280
      - ``build/four_lanes/flow/views/ffbp_engine_four_lanes*``, ``build/four_lanes/flow/ffbp_engine_four_lanes.gds``
      - ``eco/*.patch``, ``four_lanes/*.patch``, ``flow/four_lanes.tcl``

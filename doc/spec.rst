@@ -307,6 +307,8 @@ The floorplan is release 1.0's at four columns, placed by the same scripts from 
 - The ``core_clk`` trunk runs to the centre of the lane area, as in release 1.0.
 - The power grid has the same layers and pitch over the eight macros, and the IR drop analysis counts 2 mW for each of them.
 - Scan is stitched into eight chains, chain 0 on ``fab_clk`` and chains 1 to 7 on ``core_clk``.
+- The slices beside each stack are those of release 1.0, in the same order, except that the staging words stand in columns of 64 rows and the range generator's in columns of 48 rows at a flop density of 0.4, and full adders keep a site free on each side in placement (run four-lanes-route-2). The 256-bit parent sample is dealt to all four lanes, so each inner stack is crossed by that many wires on M6, the only horizontal layer over a macro; taller staging columns spread them over 35 um of the stack's height, and the range generator's band leaves room for its adders. With them, and the macros' clock below, the global route that detailed routing starts from leaves 13 gcell edges over capacity, each by one track and all on M6 over the stacks (51 before); the route stage stops the derivative at more than 13.
+- The macros' clock pins are tapped from the tap net through a root buffer of their own at the middle of the stacks and a ``BUFx6f`` at each macro, not from the register tree's root as in release 1.0, so that the top macro of each stack leads the registers by as much as the bottom one (run four-lanes-route-2).
 
 Placement with ideal clocks missed setup at SS by 79.8 ps without repair (run four-lanes-place). The failing paths are chains of full adders in regular-Vt cells, as synthesis left them, in lane 0's range generator and lane 3's rotator. Setup repair at placement closes them, and the derivative's settings turn it on for that reason.
 
@@ -325,42 +327,45 @@ Placement with ideal clocks missed setup at SS by 79.8 ps without repair (run fo
    * - slice registers within two rows of their sites, placed
      - 99.0% of 7,688 (lanes 0 to 3: 99.0%, 99.0%, 99.5%, 98.5%)
      - four-lanes-place
+   * - gcell edges over capacity, first global route and the route that detailed routing starts from
+     - 38, 13
+     - four-lanes-route-2
    * - setup at SS, routed
-     - +21.8 ps
-     - four-lanes-route-1
+     - +38.7 ps
+     - four-lanes-route-2
    * - hold at FF, routed, func and shift
-     - +12.6 ps, +8.7 ps
-     - four-lanes-route-1
+     - +14.4 ps, +14.4 ps
+     - four-lanes-route-2
    * - cells, cell area, utilization, routed
-     - 81,772, 12,263.8 um^2, 60.4%
-     - four-lanes-route-1
+     - 82,898, 12,359.9 um^2, 60.8%
+     - four-lanes-route-2
    * - ``core_clk`` insertion at SS
-     - 318.6 ps
-     - four-lanes-route-1
+     - 294.4 ps
+     - four-lanes-route-2
    * - router markers
      - 0
-     - four-lanes-route-1
+     - four-lanes-route-2
    * - scan chain lengths
      - 209 in chain 0, 2,027 in each of chains 1 to 6, 2,022 in chain 7
-     - four-lanes-route-1
+     - four-lanes-route-2
    * - faults in the view report
      - 0
-     - four-lanes-route-1
+     - four-lanes-route-2
    * - sign-off setup at SS (func, shift) and hold (worst, FF shift)
-     - +25.6 ps, +6.34 ns, +9.1 ps
-     - four-lanes-signoff
+     - +44.2 ps, +6.33 ns, +14.3 ps
+     - four-lanes-route-2
    * - sign-off static IR drop (VDD, VSS), 2 mW a macro
-     - 1.42%, 1.37%
-     - four-lanes-signoff
+     - 1.63%, 1.60%
+     - four-lanes-route-2
 
 The routed figures above the sign-off rows are those of the flow's own final reports.
 
 North hop
 ~~~~~~~~~
 
-The north pins spread over a wider edge at four lanes, so the hop from a pin register to the staging register of a far lane is longer. The budget table gives it one cycle for up to about 230 um of wire. The longest hop in the routed database runs from the pin register ``u_loader.pin_data[252]`` at the east end of the north edge (x 192.8 um) to lane 0's staging register ``u_loader.stage_data[0][252]`` (x 35.8 um, y 62.8 um).
+The north pins spread over a wider edge at four lanes, so the hop from a pin register to the staging register of a far lane is longer. The budget table gives it one cycle for up to about 230 um of wire. The longest hop in the routed database runs from the pin register ``u_loader.pin_data[253]`` (x 191.1 um, y 109.9 um) to lane 0's staging register ``u_loader.stage_data[0][253]`` (x 32.1 um, y 52.4 um).
 
-.. list-table:: North paths at SS in func mode, routed (run four-lanes-route-1)
+.. list-table:: North paths at SS in func mode, routed (run four-lanes-route-2, the flow's extracted wires)
    :header-rows: 1
 
    * - path
@@ -368,13 +373,13 @@ The north pins spread over a wider edge at four lanes, so the hop from a pin reg
      - slack
    * - ``par_data`` to pin register, worst
      -
-     - +27.9 ps
+     - +44.2 ps
    * - pin register to staging register, worst
      -
-     - +371.8 ps
-   * - ``u_loader.pin_data[252]`` to ``u_loader.stage_data[0][252]``, longest
-     - 212.1 um (Manhattan)
-     - +382 ps
+     - +406.6 ps
+   * - ``u_loader.pin_data[253]`` to ``u_loader.stage_data[0][253]``, longest
+     - 216.5 um (Manhattan)
+     - +406.6 ps
 
 Throughput
 ~~~~~~~~~~

@@ -236,3 +236,23 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 12,264
      - 81,772
+   * - :doc:`four-lanes-route-2` (try 5)
+     - d317182
+     - slices to views: taller staging and range slices, padded full adders, overflow counted and gated; SIGNOFF PASS (29 passed), own clock check failed
+     - +27.9
+     - 0
+     - +14.0 (FF)
+     - 13 gcell edges, 0 after repair
+     - 0
+     - 12,400
+     - 82,962
+   * - :doc:`four-lanes-route-2`
+     - df18ec2
+     - clock tree to views with the macros' own clock root; whole sign-off with --record, SIGNOFF PASS (29 passed), own checks passed
+     - +44.2
+     - 0
+     - +14.3 (FF)
+     - 38 gcell edges, 13 after repair
+     - 0
+     - 12,360
+     - 82,898

@@ -256,3 +256,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 12,360
      - 82,898
+   * - :doc:`release-2.0`
+     - c942edd
+     - clean clone, make signoff --release: releases 1.0, 1.1 and 2.0 rebuilt and signed off with the record check, own checks passed
+     - +44.2
+     - 0
+     - +14.3 (FF)
+     - 38 gcell edges, 13 after repair
+     - 0
+     - 12,360
+     - 82,898

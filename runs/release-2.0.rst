@@ -9,7 +9,7 @@ It rebuilt release 1.0 from synthesis to GDS and views (build/flow of the clone)
 
 The final DEFs of the clone equal those of the working build by checksum: release 1.0 a87049a04b28f2365f03945345b9174d (netlist ed995c0fae3352794b3431d0a57263c4), ECO 1 2764fd6e5b710f2db3f5670033302998, the derivative 3cbe5db52e7ce02339e9cdc5bd6f2294. The GDS files of the three are equal record by record except for the library and structure dates (BGNLIB and BGNSTR), as a scratch comparison of their records showed. No recorded figure differs from runs/signoff.csv beyond the rounding of the summary line; the figures lines are below.
 
-The lock check was not applicable in the clone (``N/A lock: there is no ../shared/lock, so nothing was compared``): the clone stood in a scratch folder, outside the folder beside which the specification's lock lies. In the working copy at the same commit, ``signoff lock`` passed (0 of 25 locked files missing or changed), and ``signoff run ... --only lock`` passed for each of the three configurations (2, 1 and 2 items).
+The lock check was not applicable in the clone: the sign-off command found no copy of the specification's lock beside it, because the clone stood in a scratch folder, and compared nothing. In the working copy at the same commit, ``signoff lock`` passed (0 of 25 locked files missing or changed), and ``signoff run ... --only lock`` passed for each of the three configurations (2, 1 and 2 items).
 
 Release 1.0:
 

@@ -48,7 +48,7 @@ export THREADS LANES SYNTH_MARGIN_PS DESIGN_TOP BUILD RTL_FILES FLOW_SETTINGS FU
 
 include tools/tools.mk
 
-STAGES := floorplan scan_swap slices global_place scan_stitch detail_place clock_tree route eco finish
+STAGES := floorplan scan_swap slices global_place spares scan_stitch detail_place clock_tree route eco finish
 SETTINGS := $(FLOW_SETTINGS)
 SHELL := /bin/bash
 INPUTS := $(BUILD)/inputs
@@ -67,6 +67,8 @@ define stamp
 endef
 
 stage_settings = grep -hE '^set ($(1))\(' $(SETTINGS)
+# spare cells: the configuration's group pitch, 0 for none
+SPARE_PITCH := $(lastword $(shell grep -hE '^set spares\(pitch\)' $(SETTINGS)))
 flow_common := flow/load.tcl
 flow_corners := $(flow_common) flow/corners.tcl
 
@@ -94,8 +96,12 @@ $(INPUTS)/slices: FORCE
 $(INPUTS)/global_place: FORCE
 	$(call stamp,md5sum $(BUILD)/slices.odb flow/global_place.tcl $(flow_common) $(FUNC_SDC); $(call stage_settings,platform|place))
 
+$(INPUTS)/spares: FORCE
+	$(call stamp,md5sum $(BUILD)/global_place.odb $(BUILD)/slice_sites.txt flow/spares.tcl $(flow_common) $(FUNC_SDC); \
+		$(call stage_settings,platform|floorplan|spares))
+
 $(INPUTS)/scan_stitch: FORCE
-	$(call stamp,md5sum $(BUILD)/global_place.odb flow/scan_stitch.tcl $(flow_common) $(FUNC_SDC) $(SHIFT_SDC); $(call stage_settings,platform|scan))
+	$(call stamp,md5sum $(BUILD)/spares.odb flow/scan_stitch.tcl $(flow_common) $(FUNC_SDC) $(SHIFT_SDC); $(call stage_settings,platform|scan))
 
 $(INPUTS)/detail_place: FORCE
 	$(call stamp,md5sum $(BUILD)/scan_stitch.odb flow/detail_place.tcl $(flow_common) $(FUNC_SDC); $(call stage_settings,platform|place|report))
@@ -121,7 +127,8 @@ $(INPUTS)/floorplan: | $(BUILD)/synth/synth.v
 $(INPUTS)/scan_swap: | $(BUILD)/floorplan.odb
 $(INPUTS)/slices: | $(BUILD)/scan_swap.odb
 $(INPUTS)/global_place: | $(BUILD)/slices.odb
-$(INPUTS)/scan_stitch: | $(BUILD)/global_place.odb
+$(INPUTS)/spares: | $(BUILD)/global_place.odb
+$(INPUTS)/scan_stitch: | $(BUILD)/spares.odb
 $(INPUTS)/detail_place: | $(BUILD)/scan_stitch.odb
 $(INPUTS)/clock_tree: | $(BUILD)/detail_place.odb
 $(INPUTS)/route: | $(BUILD)/clock_tree.odb
@@ -198,7 +205,7 @@ check_floorplan = $(PYTHON) scripts/check_floorplan.py --def $(1) --start-def $(
 
 # continuous integration: the whole flow, global placement and scan stitching included, then the own
 # checks; legalization costs seconds and gives the early sign-off run a legal placement
-ci-flow: $(BUILD)/detail_place.odb check-floorplan slvt
+ci-flow: $(BUILD)/detail_place.odb check-floorplan slvt $(if $(filter-out 0,$(SPARE_PITCH)),spare-report)
 	$(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites.txt --def $(BUILD)/placed.def --report-only
 
 early-def: $(BUILD)/detail_place.odb
@@ -213,6 +220,35 @@ check-floorplan-bad:
 		--settings tests/cases/floorplan_bad_settings.tcl --require-scan --lef $(LEFS); then \
 		echo "check_floorplan passed a bad floorplan"; exit 1; \
 	else echo "check_floorplan refused the bad floorplan, as it must"; fi
+
+# spare cells against the record of their placement
+spare_report = $(PYTHON) scripts/spare_report.py --def $(1) --record $(BUILD)/spares.txt --lef $(LEFS)
+
+.PHONY: spare-report spare-report-bad register-slack
+spare-report: $(BUILD)/detail_place.odb
+	$(call spare_report,$(BUILD)/placed.def) | tee $(BUILD)/reports/spares_placed.rpt; exit $${PIPESTATUS[0]}
+
+# the spare report on a DEF with one spare moved and one tie removed must name both faults
+spare-report-bad: $(BUILD)/detail_place.odb
+	$(PYTHON) scripts/spare_break.py --def $(BUILD)/placed.def --out $(BUILD)/spares_broken.def
+	@! $(call spare_report,$(BUILD)/spares_broken.def) > $(BUILD)/reports/spares_broken.rpt \
+		|| { echo "spare_report passed a broken DEF"; exit 1; }
+	@grep -q ' moved from ' $(BUILD)/reports/spares_broken.rpt && grep -q 'not on a tie' $(BUILD)/reports/spares_broken.rpt \
+		|| { echo "spare_report did not name the moved spare and the lost tie"; exit 1; }
+	@echo "spare_report refused the DEF with a spare moved and a tie removed"
+
+# worst setup slack at the registers that a metal-only change would touch
+$(BUILD)/reports/register_slack.rpt: $(BUILD)/finish.odb flow/register_slack.tcl $(flow_corners) $(SETTINGS)
+	$(call pnr_run,flow/register_slack.tcl,$(BUILD)/logs/register_slack.log)
+
+register-slack: $(BUILD)/reports/register_slack.rpt
+
+# the spare cells over the routed layout
+.PHONY: spare-map
+spare-map: $(BUILD)/spares.png
+
+$(BUILD)/spares.png: $(BUILD)/finish.def scripts/spare_map.py
+	$(PYTHON) scripts/spare_map.py --def $< --record $(BUILD)/spares.txt --lef $(LEFS) --out $@
 
 slvt: $(BUILD)/detail_place.odb
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/placed.def
@@ -252,7 +288,7 @@ routed-picture: $(BUILD)/routed.png $(BUILD)/congestion.png
 
 # the pictures in doc/images, from the routed design of a whole run (doc/images/README.rst)
 .PHONY: doc-images
-doc-images: $(BUILD)/routed.png $(BUILD)/congestion.png $(ECO1_FLOW)/eco_cells.png four-lanes-routed-picture
+doc-images: $(BUILD)/routed.png $(BUILD)/congestion.png $(ECO1_FLOW)/eco_cells.png four-lanes-routed-picture four-lanes-spare-map
 	convert $(BUILD)/routed.png -resize 560x -set comment "generated by make doc-images from $(BUILD)/routed.png" \
 		doc/images/layout.png
 	convert $(BUILD)/congestion.png -set comment "generated by make doc-images from $(BUILD)/congestion.png" \
@@ -263,6 +299,8 @@ doc-images: $(BUILD)/routed.png $(BUILD)/congestion.png $(ECO1_FLOW)/eco_cells.p
 		doc/images/four_lanes_layout.png
 	convert $(FL_FLOW)/congestion.png -set comment "generated by make doc-images from $(FL_FLOW)/congestion.png" \
 		doc/images/four_lanes_congestion.png
+	convert $(FL_FLOW)/spares.png -set comment "generated by make doc-images from $(FL_FLOW)/spares.png" \
+		doc/images/four_lanes_spares.png
 
 # the first global route's edges over capacity, over the die and macros
 $(BUILD)/congestion.png: $(BUILD)/route.odb scripts/congestion_map.py
@@ -308,7 +346,7 @@ $(FLOW_BAD)/%.result: tests/cases/flow_bad/%.tcl $(BUILD)/detail_place.odb FORCE
 # own checks on bad inputs: each must refuse
 .PHONY: check-own-bad
 
-check-own-bad: $(BUILD)/detail_place.odb
+check-own-bad: $(BUILD)/detail_place.odb four-lanes-spare-report-bad
 	@! $(PYTHON) scripts/slvt_share.py tests/cases/slvt_bad.v || { echo "slvt_share passed a bad netlist"; exit 1; }
 	@! $(PYTHON) scripts/check_clock.py tests/cases/clock_bad_summary.rpt || { echo "check_clock passed a bad summary"; exit 1; }
 	@awk '/^#/ { print; next } { $$3 += 2700; print }' $(BUILD)/slice_sites.txt > $(BUILD)/slice_sites_shifted.txt
@@ -391,7 +429,7 @@ SIGNOFF_JOBS ?= 4
 FL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 # own checks of a finished database in folder $(1), with the rtl of folder $(2); names end in $(3);
-# the floorplan is held to floorplan DEF $(4) and settings $(5)
+# the floorplan is held to floorplan DEF $(4) and settings $(5); spare pitch $(6) other than 0 adds the spare report
 define own_checks
 	bash scripts/scan_shift.sh --report $(1)/reports/scan_chains.rpt $(1)/finish.v || failed="$$failed scan_shift$(3)"; \
 	$(PYTHON) scripts/slvt_share.py $(1)/finish.def || failed="$$failed slvt_share$(3)"; \
@@ -400,7 +438,9 @@ define own_checks
 	bash $(2)/scripts/xcheck_reset.sh top || failed="$$failed xcheck_reset$(3)"; \
 	$(PYTHON) scripts/check_clock.py $(1)/reports/finish_summary.rpt || failed="$$failed check_clock$(3)"; \
 	$(PYTHON) scripts/check_floorplan.py --def $(1)/finish.def --start-def $(4) \
-		--settings $(5) --require-scan --lef $(LEFS) || failed="$$failed check_floorplan$(3)";
+		--settings $(5) --require-scan --lef $(LEFS) || failed="$$failed check_floorplan$(3)"; \
+	$(if $(filter-out 0,$(6)),$(PYTHON) scripts/spare_report.py --def $(1)/finish.def --record $(1)/spares.txt \
+		--lef $(LEFS) | tee $(1)/reports/spares_routed.rpt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed spare_report$(3)";)
 endef
 
 signoff: views eco1-views eco1-checks four-lanes-views four-lanes-checks
@@ -414,7 +454,7 @@ signoff: views eco1-views eco1-checks four-lanes-views four-lanes-checks
 	$(call own_checks,$(ECO1_FLOW),$(ECO1)/src,_eco1,$(BUILD)/floorplan.def,$(SETTINGS)) \
 	signoff run signoff/$(FL_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_four_lanes $(FL_SIGNOFF_ARGS) \
 		|| failed="$$failed signoff_four_lanes"; \
-	$(call own_checks,$(FL_FLOW),$(FL)/src,_four_lanes,$(FL_FLOW)/floorplan.def,$(FL_SETTINGS)) \
+	$(call own_checks,$(FL_FLOW),$(FL)/src,_four_lanes,$(FL_FLOW)/floorplan.def,$(FL_SETTINGS),$(FL_SPARE_PITCH)) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; else echo "signoff: all passed"; fi
 
 ci:
@@ -526,6 +566,7 @@ FL_NAME := $(DESIGN_TOP)_four_lanes
 FL_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard four_lanes/*.patch))
 FL_RTL_FILES = $(addprefix $(FL)/src/,$(RTL_FILES))
 FL_SETTINGS := flow/settings.tcl flow/four_lanes.tcl
+FL_SPARE_PITCH := $(lastword $(shell grep -hE '^set spares\(pitch\)' $(FL_SETTINGS)))
 FL_MAKE = $(MAKE) --no-print-directory BUILD=$(FL_FLOW) LANES=4 RTL_FILES='$(FL_RTL_FILES)' \
 	FLOW_SETTINGS='$(FL_SETTINGS)' SIGNOFF_CONFIG=signoff/$(FL_NAME).toml VIEW_NAME=$(FL_NAME) \
 	EARLY_OUT=build/signoff/early_four_lanes
@@ -569,11 +610,11 @@ signoff-function-four-lanes: $(FL)/src.done
 
 # the derivative's cases, its layout pictures, and its own checks on the finished database, as make signoff runs them
 .PHONY: four-lanes-checks four-lanes-own-checks
-four-lanes-checks: four-lanes-cases-check four-lanes-routed-picture
+four-lanes-checks: four-lanes-cases-check four-lanes-routed-picture four-lanes-register-slack four-lanes-spare-map
 
 four-lanes-own-checks: four-lanes-views
 	@failed=""; \
-	$(call own_checks,$(FL_FLOW),$(FL)/src,_four_lanes,$(FL_FLOW)/floorplan.def,$(FL_SETTINGS)) \
+	$(call own_checks,$(FL_FLOW),$(FL)/src,_four_lanes,$(FL_FLOW)/floorplan.def,$(FL_SETTINGS),$(FL_SPARE_PITCH)) \
 	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; else echo "own checks: all passed"; fi
 
 # the derivative's flow: make four-lanes-synth, four-lanes-place, four-lanes-views and so on

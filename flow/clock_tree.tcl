@@ -186,16 +186,7 @@ foreach corner {ss ff} {
   puts $summary [format "insertion_fab_%s_ps %.1f" $corner $insertion(fab_clk,$corner)]
   puts $summary [format "macro_lead_%s_ps %.1f %.1f" $corner {*}$macro_lead($corner)]
 }
-set area 0.0
-set count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  incr count
-}
-puts $summary [format "cells %d" $count]
-puts $summary [format "cell_area_um2 %.1f" $area]
+write_cell_figures $summary
 close $summary
 puts [read_file $reports/clock_tree_summary.rpt]
 

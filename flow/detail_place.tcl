@@ -84,16 +84,7 @@ set summary [open $reports/placed_summary.rpt w]
 puts $summary [format "setup_wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
 puts $summary [format "setup_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts $summary [format "setup_failing_endpoints %d" [sta::endpoint_violation_count max]]
-set area 0.0
-set count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  incr count
-}
-puts $summary [format "cells %d" $count]
-puts $summary [format "cell_area_um2 %.1f" $area]
+write_cell_figures $summary
 close $summary
 
 write_verilog -remove_cells [list $platform(tap_cell)] $build/$stage.v

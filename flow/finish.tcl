@@ -47,17 +47,11 @@ report_clock_skew -digits 1 > $reports/finish_clock_skew.rpt
 report_design_area > $reports/finish_area.rpt
 
 # figures
-set area 0.0
-set cells 0
 set occupied 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set size [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[string match FILLER* [$master getName]]} continue
-  set occupied [expr {$occupied + $size}]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  set area [expr {$area + $size}]
-  incr cells
+  set occupied [expr {$occupied + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -78,8 +72,7 @@ foreach corner {ss ff} {
 puts $summary [format "slew_violations %d" [sta::max_slew_violation_count]]
 puts $summary [format "capacitance_violations %d" [sta::max_capacitance_violation_count]]
 puts $summary [format "router_markers %d" $markers]
-puts $summary [format "cells %d" $cells]
-puts $summary [format "cell_area_um2 %.1f" $area]
+write_cell_figures $summary
 puts $summary [format "utilization_pct %.1f" [expr {100 * $occupied / $core_area}]]
 close $summary
 puts [read_file $reports/finish_summary.rpt]

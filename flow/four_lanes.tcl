@@ -11,6 +11,50 @@ set floorplan(die_height) 125.28
 set place(setup_repair) 1
 set place(setup_margin) 10
 
+# spares (run four-lanes-spares): groups of the mix on a 14 um lattice after global placement, held FIRM;
+# a group's flops take fab_clk near the register slave and core_clk elsewhere; inputs go to the group's ties,
+# split so that each tie holds eleven pins: kind master count tie ...
+set spares(pitch) 14.0
+set spares(south_band) 16.2
+set spares(mix) {
+  flop SDFHx1_ASAP7_75t_L 2 low
+  tielo TIELOx1_ASAP7_75t_L 1 -
+  nand2 NAND2x1_ASAP7_75t_L 2 low
+  inv INVx1_ASAP7_75t_L 2 low
+  xor2 XOR2x1_ASAP7_75t_L 1 low
+  buf BUFx4f_ASAP7_75t_L 1 low
+  tiehi TIEHIx1_ASAP7_75t_L 1 -
+  nor2 NOR2x1_ASAP7_75t_L 2 high
+  aoi22 AOI22x1_ASAP7_75t_L 1 high
+  oai21 OAI21x1_ASAP7_75t_L 1 high
+}
+# search for a cell's place: sites each way in a row, then rows each way
+set spares(site_search) 60
+set spares(row_search) 40
+set spares(fab_anchor) {u_regs.*}
+set spares(fab_groups) 4
+# legalization and the clock tree move registers by up to a few um after this; the report allows 15
+set spares(placed_distance) 13.0
+
+# the sequencer's and lanes' control and status registers and the register slave's, whose setup slack
+# bounds what a change made with spares can add in front of them
+set slack(change_registers) {
+  sequencer {u_sequencer.state* u_sequencer.step* u_sequencer.running* u_sequencer.draining* u_sequencer.flushing*
+    u_sequencer.flags* u_sequencer.counts_ok* u_sequencer.range_ok* u_sequencer.below_* u_sequencer.drift_*
+    u_sequencer.clear* u_sequencer.enable_previous* u_sequencer.end_taken* u_sequencer.export_wait*
+    u_sequencer.fifo_count* u_sequencer.fifo_read* u_sequencer.fifo_write* u_sequencer.group_*
+    u_sequencer.lane_count* u_sequencer.pending* u_sequencer.second_pending* u_sequencer.saturated_seen*
+    u_sequencer.tag_* u_sequencer.beam_load* u_sequencer.beams_*}
+  register_slave {u_regs.*}
+  lane_status {g_lane*.u_lane.busy* g_lane*.u_lane.starving* g_lane*.u_lane.hold* g_lane*.u_lane.negative*
+    g_lane*.u_lane.window_error* g_lane*.u_lane.saturated*}
+  lane_control {g_lane*.u_lane.next_valid* g_lane*.u_lane.issue_valid* g_lane*.u_lane.issue_side*
+    g_lane*.u_lane.issue_last* g_lane*.u_lane.stage_valid* g_lane*.u_lane.stage_side* g_lane*.u_lane.stage_last*
+    g_lane*.u_lane.check_fifo_write* g_lane*.u_lane.check_fifo_read* g_lane*.u_lane.check_fifo_count*
+    g_lane*.u_lane.number_write* g_lane*.u_lane.number_read* g_lane*.u_lane.number_count*
+    g_lane*.u_lane.check_needed* g_lane*.u_lane.check_first_pair*}
+}
+
 # slices (runs/four-lanes-route-2.rst)
 # the 256-bit parent sample is dealt to the staging registers of all four lanes, so each inner stack
 # is crossed by that many wires on M6, the only horizontal layer over the macros; staging columns of 64

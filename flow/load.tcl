@@ -120,6 +120,29 @@ proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+# the design's standard cells and the spare cells apart: count, area, spare count, spare area
+proc cell_figures {} {
+  set figures {0 0.0 0 0.0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set kind [$master getName]
+    if {[$master isBlock] || [string match TAPCELL* $kind] || [string match FILLER* $kind]} continue
+    set slot [expr {[string match spare_* [$inst getName]] ? 2 : 0}]
+    lset figures $slot [expr {[lindex $figures $slot] + 1}]
+    incr slot
+    lset figures $slot [expr {[lindex $figures $slot] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $figures
+}
+
+proc write_cell_figures {channel} {
+  lassign [cell_figures] cells area spare_cells spare_area
+  puts $channel [format "cells %d" $cells]
+  puts $channel [format "cell_area_um2 %.1f" $area]
+  puts $channel [format "spare_cells %d" $spare_cells]
+  puts $channel [format "spare_area_um2 %.1f" $spare_area]
+}
+
 proc macros {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

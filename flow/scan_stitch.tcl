@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set stage scan_stitch
 
-load_stage global_place
+load_stage spares
 read_constraints $::env(FUNC_SDC)
 
 set block [ord::get_db_block]

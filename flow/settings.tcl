@@ -86,8 +86,14 @@ set place(padding) {}
 set place(setup_repair) 0
 set place(setup_margin) 0
 
+# spares: the lattice pitch of spare groups in um, or 0 for none
+set spares(pitch) 0
+
 # report
 set report(path_count) 10
+
+# slack table: registers that a metal-only change would touch, group patterns ...
+set slack(change_registers) {}
 
 # clock tree
 set clock_tree(wire_layer) M5

@@ -39,7 +39,6 @@ step flow make ci-flow THREADS="$threads"
 step scan make scan-check THREADS="$threads"
 step floorplan-check-refuses-bad make check-floorplan-bad
 step flow-checks-refuse-bad make check-flow-bad THREADS="$threads"
-step own-checks-refuse-bad make check-own-bad THREADS="$threads"
 step assertion-refuses-bad make check-assertion-bad
 step signoff-early make signoff-early THREADS="$threads"
 step equivalence make equiv THREADS="$threads"
@@ -49,6 +48,7 @@ step four-lanes-model make four-lanes-model
 step four-lanes-cases make four-lanes-cases-check
 step four-lanes-signoff-function make signoff-function-four-lanes-ci THREADS="$threads"
 step four-lanes-flow make four-lanes-ci-flow THREADS="$threads"
+step own-checks-refuse-bad make check-own-bad THREADS="$threads"
 step four-lanes-scan make four-lanes-scan-check THREADS="$threads"
 step four-lanes-signoff-early make four-lanes-signoff-early THREADS="$threads"
 step four-lanes-equivalence make four-lanes-equiv THREADS="$threads"

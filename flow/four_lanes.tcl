@@ -72,6 +72,11 @@ set place(padding) {FAx1_ASAP7_75t_* 1 1}
 # route: the global route that detailed routing starts from leaves 13 gcell edges over capacity, all on
 # M6 over the stacks (51 in run four-lanes-route-1); the limit keeps a layout that leaves more from routing
 set route(overflow_limit) 13
+# the nets that cross a stack all have their shortest path in the same M6 rows, the only horizontal layer
+# over a macro, and a route that weighs each net by its slack keeps them there: the route after the repair
+# left 16 edges over capacity with it and none without it, with the first route still timed (run
+# four-lanes-spares); routed setup was +27.2 ps against +26.2 ps
+set route(repair_critical_nets) 0
 
 # post-route ECO: the routed setup and hold are held at least at those of the layout before
 # (run four-lanes-route-1: +21.8 ps setup, +8.7 ps hold at FF in shift mode)

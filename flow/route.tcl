@@ -64,7 +64,11 @@ if {[worst_slack max func_ss] < 0 || $hold < $clock_tree(hold_margin)} {
   repair_timing -hold -hold_margin $clock_tree(hold_margin)
   detailed_placement
   clear_overflow $reports/route_congestion_repaired.rpt
-  global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
+  set timing_options {}
+  if {$route(repair_critical_nets) ne ""} {
+    set timing_options [list -critical_nets_percentage $route(repair_critical_nets)]
+  }
+  global_route -end_incremental {*}$timing_options -congestion_report_file $reports/route_congestion_repaired.rpt
   set overflow [overflow_edges $reports/route_congestion_repaired.rpt]
   estimate_parasitics -global_routing
   timing_summary route_global_repaired

@@ -118,6 +118,8 @@ set route(congestion_iterations) 100
 set route(setup_limit) -20
 # most gcell edges over capacity with which detailed routing may start; -1 reports them only
 set route(overflow_limit) -1
+# share of nets routed by their slack in the route after the repair, or empty for the router's default
+set route(repair_critical_nets) {}
 set route(fillers) {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 set route(time_limit) 5400
 

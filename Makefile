@@ -257,12 +257,18 @@ slice-report: $(BUILD)/detail_place.odb
 	$(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites.txt --def $(BUILD)/placed.def \
 		| tee $(BUILD)/reports/slices.rpt; exit $${PIPESTATUS[0]}
 
-# equivalence of the placed netlist with the rtl, scan_en held low and the scan outputs left out
+# equivalence of the placed netlist with the rtl, scan_en held low and the scan outputs left out; spare
+# cells are taken out too, since the spare report shows them apart from the design
 equiv: $(BUILD)/detail_place.odb
 	@rm -rf $(BUILD)/equiv && mkdir -p $(BUILD)/equiv/in
 	$(call synth_reference,$(BUILD)/equiv/in/rtl.v)
 	$(PYTHON) scripts/remove_ports.py --port scan_out $(BUILD)/synth/words.v $(BUILD)/equiv/in/ref.v
+ifeq ($(SPARE_PITCH),0)
 	$(PYTHON) scripts/remove_ports.py --port scan_out $(BUILD)/detail_place.v $(BUILD)/equiv/in/netlist.v
+else
+	$(PYTHON) scripts/remove_ports.py --port scan_out $(BUILD)/detail_place.v $(BUILD)/equiv_spares.v
+	$(PYTHON) scripts/remove_spares.py $(BUILD)/equiv_spares.v $(BUILD)/equiv/in/netlist.v
+endif
 	$(call equiv_job,$(BUILD)/synth/stages,$(BUILD)/equiv/job.yaml)
 	$(call equiv_run,$(BUILD)/equiv)
 
@@ -359,7 +365,9 @@ check-own-bad: $(BUILD)/detail_place.odb four-lanes-spare-report-bad
 		--lib ss=tests/cases/views_bad/ffbp_engine_ss.lib \
 		--sdc func=tests/cases/views_bad/view.sdc=tests/cases/views_bad/committed.sdc \
 		--config tests/cases/views_bad/config.toml > $(BUILD)/views_bad.txt || { echo "view_report passed bad views"; exit 1; }
-	@echo "slvt_share, check_clock, slice_report, eco_check and view_report refused their bad inputs"
+	@! $(PYTHON) scripts/remove_spares.py tests/cases/spares_bad.v $(BUILD)/spares_bad.v \
+		|| { echo "remove_spares took out spare cells whose tie drives a functional gate"; exit 1; }
+	@echo "slvt_share, check_clock, slice_report, eco_check, view_report and remove_spares refused their bad inputs"
 
 .PHONY: check-assertion-bad assertion-bad-write assertion-bad-window assertion-bad-hold
 

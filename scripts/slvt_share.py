@@ -20,7 +20,7 @@ def masters_from_def(path):
             elif in_components:
                 fields = line.split()
                 if len(fields) >= 3 and fields[0] == "-":
-                    yield fields[2]
+                    yield fields[1], fields[2]
 
 
 def masters_from_verilog(path):
@@ -29,7 +29,7 @@ def masters_from_verilog(path):
         for line in handle:
             found = instance.match(line)
             if found and found.group(1) not in ("module", "input", "output", "wire", "assign"):
-                yield found.group(1)
+                yield found.group(2), found.group(1)
 
 
 def main():
@@ -40,18 +40,21 @@ def main():
 
     reader = masters_from_def if args.design.endswith(".def") else masters_from_verilog
     flavours = Counter()
-    for master in reader(args.design):
+    spares = 0
+    for name, master in reader(args.design):
         match = CELL.match(master)
         if not match or master.startswith(PHYSICAL):
             continue
         flavours[match.group(2)] += 1
+        spares += name.startswith("spare_")
 
     total = sum(flavours.values())
     if total == 0:
         print(f"slvt_share: no standard cells found in {args.design}")
         return 1
     share = 100.0 * flavours["SL"] / total
-    print(f"cells {total}  SLVT {flavours['SL']}  LVT {flavours['L']}  RVT {flavours['R']}  "
+    counted = f"cells {total - spares} and {spares} spare" if spares else f"cells {total}"
+    print(f"{counted}  SLVT {flavours['SL']}  LVT {flavours['L']}  RVT {flavours['R']}  "
           f"SLVT share {share:.1f}% (limit {args.limit:.0f}%)")
     return 0 if share <= args.limit else 1
 

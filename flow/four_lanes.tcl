@@ -78,9 +78,11 @@ set route(overflow_limit) 13
 # four-lanes-spares); routed setup was +27.2 ps against +26.2 ps
 set route(repair_critical_nets) 0
 
-# post-route ECO: the routed setup and hold are held at least at those of the layout before
-# (run four-lanes-route-1: +21.8 ps setup, +8.7 ps hold at FF in shift mode)
-set eco(setup_margin) 25
+# post-route ECO: the routed hold is held at least at that of the layout before (run four-lanes-route-1:
+# +8.7 ps at FF in shift mode); the flow's extraction read the parent input paths 8.7 ps above sign-off
+# (+27.2 against +18.5 ps, run four-lanes-spares), so setup is repaired below 45 ps, which kept +39.3 ps
+# at sign-off where a margin of 35 kept +26.4 ps
+set eco(setup_margin) 45
 set eco(hold_margin) 10
 
 # clock tree: the tree builder put the register tree's root 69 um below the top macros' clock pins, and

@@ -162,3 +162,43 @@ The plan of the four-lane derivative, release 1.1's function at LANES = 4 on an 
      - minor
      - :doc:`integration` lists the files of each configuration and requires that the views of releases 1.x and of the derivative are never mixed in one chip. The derivative's files carry ``_four_lanes`` in their names and lie in their own build folder.
      - the view report of each configuration (abstract SIZE against its own routed die), and :doc:`integration`
+
+Spare cells
+-----------
+
+The plan for spare cells in the derivative's base (release 2.1) and for a later metal-only change on it (ECO 2, release 2.2) was read in the same way, for faults in operation, at limits and mode changes, and against the budgets (:doc:`spec`, Spare cells). Five faults were shown. S2 and S3 concern ECO 2 and stay open until release 2.2, whose frozen check covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - A status condition like ECO 1's does not fit the spares. ECO 1's saturation flag took 209 cells at three lanes, about 80 gates a lane at four with four lane flops and a flag, while groups at a 20 um pitch gave a lane column 10 to 11 groups (about 63 two-input gates) spread over the whole column, and the plan promised a status change of one or two flops with a few gates.
+     - serious
+     - A status change is stated as up to four ``core_clk`` flops and about 40 gates in a lane or the sequencer, with two ``fab_clk`` flops as a synchronizer. Groups stand on a 14 um lattice, about 120 in all and 2% of the cell area. A change that needs wide constant compares in every lane, as ECO 1 did, or datapath arithmetic needs a new base.
+     - the spare report's counts by region and kind on the routed DEF of release 2.1 (run four-lanes-spares: 121 groups, 19 to 27 in each lane)
+   * - S2
+     - ECO 2 takes a spare NAND2, clears its ``dont_touch`` to connect it, and a timing repair upsizes it. A frozen table that keeps ``base_layers`` but lists taken spares as exceptions passes the new master, and release 2.2 is called metal-only on a base that differs from 2.1's.
+     - serious
+     - A taken spare keeps its master and place, so ``base_layers`` is kept with no exception. ECO 2 runs no resizing or buffering repair, closes slew and timing with spare buffers, sets ``dont_touch`` and the lock again on the spares it takes, and has goals of no cell added, removed, resized or moved.
+     - ECO 2's frozen check and goals (release 2.2; open until then)
+   * - S3
+     - ECO 2 connects a new flop in lane 2 to the sequencer in the west strip. The incremental global and detailed route, as ECO 1 used it, also moves neighbouring wires and the ``core_clk`` trunk on M5 and M6, whatever FIXED or ``dont_touch`` say, so the clock latency moves under the block's setup margin and the upper masks change. The net must also cross the stacks on M6.
+     - serious
+     - ECO 2 routes only the changed nets with every other net held, keeps the clock tree in its frozen table, and names the layers above those that the change needs as frozen layers.
+     - ECO 2's frozen check of the clock tree and of the frozen layers (release 2.2; open until then)
+   * - S4
+     - Detailed placement runs again after the clock tree, after hold repair and after the repair on the global routes. The legalizer moves and flips any cell that is only placed, and ``dont_touch`` binds the resizer alone, so spares among the inserted hold buffers shift by a few sites and a check of unmoved spares fails on the routed DEF.
+     - serious
+     - Every spare cell is set FIRM as it is placed, on a legal site. The spare report compares each spare's master, origin and orientation with the record written by the spares stage.
+     - the spare report on the placed DEF in CI and on the routed DEF in ``make signoff`` (run four-lanes-spares), shown failing on a DEF with one spare moved and one tie cell removed in ``make check-own-bad``
+   * - S5
+     - Two gates in front of a lane register with the nearest group 20 um away add about 40 um of wire and two loaded gate delays, about 60 ps at SS, against the block's worst slack of +44.2 ps, and a metal-only change can neither resize nor buffer.
+     - minor
+     - A path changed by an ECO keeps the slack of that path, not the block's worst. The 14 um lattice, with groups added where it leaves a register farther away, keeps every register within 15 um of a spare flop on its clock. The run record gives the worst setup slack at the registers that status and condition changes touch.
+     - the slack table of ``make four-lanes-register-slack`` in run four-lanes-spares, and the spare report's largest register distance

@@ -128,6 +128,8 @@ The views differ from those of release 1.1 as follows (run four-lanes-route-1):
 - The timing views carry the derivative's own clock insertion and arcs, and the top must balance its clock to the pins with these and not with those of release 1.x.
 - The scan chains of ``core_clk`` are longer. Chains 1 to 6 hold 2,027 registers each and chain 7 holds 2,022, while chain 0 holds the 209 ``fab_clk`` registers as in release 1.1.
 
+Release 2.1 is the derivative with spare cells in its base, for a later change of the block made in the metal layers alone (:doc:`spec`, Spare cells). Its ports, pins, die, floorplan, constraints and port budgets are release 2.0's. It holds 1,694 spare cells in 121 groups, named ``spare_<group>_<kind>_<n>`` (for example ``spare_17_nand2_0`` or ``spare_64_flop_1``), which its netlist, DEF and GDS carry like any other cell. Their inputs are tied inside the block and their outputs are open, so they add no port and no arc, and the top sees them only as cells of the block. The 242 spare flops are sinks of the block's clock trees and links of its scan chains: chain 0 holds 217 ``fab_clk`` registers, chains 1 to 6 hold 2,060 ``core_clk`` registers each and chain 7 holds 2,058, so a test program of release 2.0 does not fit release 2.1. Release 2.1's views are the files listed above, built from tag ``v2.1``; they replace those of release 2.0, which tag ``v2.0`` still builds into the same folder, and the two sets must not be mixed. A later metal-only change on this base keeps the views' SIZE, pins and base layers and changes only the netlist, the parasitics, the timing views and the metal layers of the GDS.
+
 The derivative needs a wider slot on the chip than release 1.x: a south edge of about 200.4 um instead of 175.4 um, and a height of about 125.3 um instead of 109.6 um. It is placed unrotated, with its ports facing the same neighbours. The memory bridge must order the parent beats for groups of four descriptors, because a group is LANES descriptors (:doc:`interface`, Parent port).
 
 Releases and their files
@@ -153,13 +155,18 @@ The views of releases 1.0 and 1.1 and those of the derivative all define the cel
      - ``build/eco1/flow/views/ffbp_engine*``, ``build/eco1/flow/ffbp_engine.gds``
      - ``eco/*.patch``, ``flow/eco1.tcl``
      - ``signoff/ffbp_engine_eco1.toml``
-   * - four-lane derivative (release 2.0)
+   * - four-lane derivative (release 2.0, tag ``v2.0``)
      - 200.448 x 125.280
      - ``build/four_lanes/flow/views/ffbp_engine_four_lanes*``, ``build/four_lanes/flow/ffbp_engine_four_lanes.gds``
      - ``eco/*.patch``, ``four_lanes/*.patch``, ``flow/four_lanes.tcl``
      - ``signoff/ffbp_engine_four_lanes.toml``
+   * - four-lane derivative with spare cells (release 2.1, tag ``v2.1``)
+     - 200.448 x 125.280
+     - the same files as release 2.0, built from tag ``v2.1``
+     - as release 2.0, with ``flow/spares.tcl`` and the spare settings of ``flow/four_lanes.tcl``
+     - ``signoff/ffbp_engine_four_lanes.toml``
 
-The view report of each configuration fails when the abstract's SIZE differs from the die of that configuration's own routed database, and it records both, so a set of views can be matched to its configuration by its report. Releases 1.0 and 1.1 share the file names and the size, and their views are told apart by their folders alone.
+The view report of each configuration fails when the abstract's SIZE differs from the die of that configuration's own routed database, and it records both, so a set of views can be matched to its configuration by its report. Releases 1.0 and 1.1 share the file names and the size, and their views are told apart by their folders alone. Releases 2.0 and 2.1 share folder, names and size, and are told apart by the tag they were built from and by the spare cells in the netlist.
 
 Placement and power
 -------------------

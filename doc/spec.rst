@@ -307,7 +307,7 @@ The floorplan is release 1.0's at four columns, placed by the same scripts from 
 - The ``core_clk`` trunk runs to the centre of the lane area, as in release 1.0.
 - The power grid has the same layers and pitch over the eight macros, and the IR drop analysis counts 2 mW for each of them.
 - Scan is stitched into eight chains, chain 0 on ``fab_clk`` and chains 1 to 7 on ``core_clk``.
-- The slices beside each stack are those of release 1.0, in the same order, except that the staging words stand in columns of 64 rows and the range generator's in columns of 48 rows at a flop density of 0.4, and full adders keep a site free on each side in placement (run four-lanes-route-2). The 256-bit parent sample is dealt to all four lanes, so each inner stack is crossed by that many wires on M6, the only horizontal layer over a macro; taller staging columns spread them over 35 um of the stack's height, and the range generator's band leaves room for its adders. With them, and the macros' clock below, the global route that detailed routing starts from leaves 13 gcell edges over capacity, each by one track and all on M6 over the stacks (51 before); the route stage stops the derivative at more than 13.
+- The slices beside each stack are those of release 1.0, in the same order, except that the staging words stand in columns of 64 rows and the range generator's in columns of 48 rows at a flop density of 0.4, and full adders keep a site free on each side in placement (run four-lanes-route-2). The 256-bit parent sample is dealt to all four lanes, so each inner stack is crossed by that many wires on M6, the only horizontal layer over a macro; taller staging columns spread them over 35 um of the stack's height, and the range generator's band leaves room for its adders. With them, and the macros' clock below, the global route that detailed routing starts from leaves 13 gcell edges over capacity, each by one track and all on M6 over the stacks (51 before); the route stage stops the derivative at more than 13. In release 2.1 the spare cells came with 16 such edges, and the route after the repair on the global routes runs without slack weighting, so that the nets crossing a stack can leave its full M6 rows; it leaves none (run four-lanes-spares).
 - The macros' clock pins are tapped from the tap net through a root buffer of their own at the middle of the stacks and a ``BUFx6f`` at each macro, not from the register tree's root as in release 1.0, so that the top macro of each stack leads the registers by as much as the bottom one (run four-lanes-route-2).
 
 Placement with ideal clocks missed setup at SS by 79.8 ps without repair (run four-lanes-place). The failing paths are chains of full adders in regular-Vt cells, as synthesis left them, in lane 0's range generator and lane 3's rotator. Setup repair at placement closes them, and the derivative's settings turn it on for that reason.
@@ -328,35 +328,35 @@ Placement with ideal clocks missed setup at SS by 79.8 ps without repair (run fo
      - 99.0% of 7,688 (lanes 0 to 3: 99.0%, 99.0%, 99.5%, 98.5%)
      - four-lanes-place
    * - gcell edges over capacity, first global route and the route that detailed routing starts from
-     - 38, 13
-     - four-lanes-route-2
+     - 33, 0 (release 2.0: 38, 13)
+     - four-lanes-spares
    * - setup at SS, routed
-     - +38.7 ps
-     - four-lanes-route-2
+     - +27.2 ps
+     - four-lanes-spares
    * - hold at FF, routed, func and shift
-     - +14.4 ps, +14.4 ps
-     - four-lanes-route-2
+     - +13.4 ps, +13.4 ps
+     - four-lanes-spares
    * - cells, cell area, utilization, routed
-     - 82,898, 12,359.9 um^2, 60.8%
-     - four-lanes-route-2
+     - 82,292 and 1,694 spare, 12,285.5 and 218.8 um^2, 61.4%
+     - four-lanes-spares
    * - ``core_clk`` insertion at SS
-     - 294.4 ps
-     - four-lanes-route-2
+     - 300.1 ps
+     - four-lanes-spares
    * - router markers
      - 0
-     - four-lanes-route-2
-   * - scan chain lengths
-     - 209 in chain 0, 2,027 in each of chains 1 to 6, 2,022 in chain 7
-     - four-lanes-route-2
+     - four-lanes-spares
+   * - scan chain lengths, spare flops included
+     - 217 in chain 0, 2,060 in each of chains 1 to 6, 2,058 in chain 7
+     - four-lanes-spares
    * - faults in the view report
      - 0
-     - four-lanes-route-2
-   * - sign-off setup at SS (func, shift) and hold (worst, FF shift)
-     - +44.2 ps, +6.33 ns, +14.3 ps
-     - four-lanes-route-2
+     - four-lanes-spares
+   * - sign-off setup at SS (func, shift) and hold (worst, FF)
+     - +39.3 ps, +6.34 ns, +13.8 ps
+     - four-lanes-spares
    * - sign-off static IR drop (VDD, VSS), 2 mW a macro
-     - 1.63%, 1.60%
-     - four-lanes-route-2
+     - 1.40%, 1.53%
+     - four-lanes-spares
 
 The routed figures above the sign-off rows are those of the flow's own final reports.
 
@@ -365,7 +365,7 @@ North hop
 
 The north pins spread over a wider edge at four lanes, so the hop from a pin register to the staging register of a far lane is longer. The budget table gives it one cycle for up to about 230 um of wire. The longest hop in the routed database runs from the pin register ``u_loader.pin_data[253]`` (x 191.1 um, y 109.9 um) to lane 0's staging register ``u_loader.stage_data[0][253]`` (x 32.1 um, y 52.4 um).
 
-.. list-table:: North paths at SS in func mode, routed (run four-lanes-route-2, the flow's extracted wires)
+.. list-table:: North paths at SS in func mode, routed (run four-lanes-spares, the flow's extracted wires, one corner loaded)
    :header-rows: 1
 
    * - path
@@ -373,15 +373,91 @@ The north pins spread over a wider edge at four lanes, so the hop from a pin reg
      - slack
    * - ``par_data`` to pin register, worst
      -
-     - +44.2 ps
+     - +43.5 ps
    * - pin register to staging register, worst
      -
-     - +406.6 ps
+     - +404.0 ps
    * - ``u_loader.pin_data[253]`` to ``u_loader.stage_data[0][253]``, longest
      - 216.5 um (Manhattan)
-     - +406.6 ps
+     - +404.0 ps
 
 Throughput
 ~~~~~~~~~~
 
 Four lanes deliver two child samples a cycle, half a beat a cycle on the child port. The parent demand, 4 P / (8 N) beats a cycle (Flow control), depends on the stage. The workload case at four lanes has N = 256 and P = 272 (its ``stage.hex``), so it needs 4 x 272 / 2048 = 0.53 parent beats a cycle, and a stage with P = 2N would fill the parent port. In the sign-off bench's run ``test=workload`` at four lanes the engine delivered 1,998 child samples per 1000 cycles, which is 499.5 a lane against the goal of 490 (``child_per_lane_kcycle``, with ``bench_lanes`` at 4).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 2.1 the derivative's base holds spare cells, so that a later functional change can be made in the metal layers alone. Releases 1.0 and 1.1 hold none, and their layouts are unchanged.
+
+Three kinds of change are expected once the base is fixed, and the spare mix is chosen for them:
+
+- a new or changed status condition built from signals that already exist: up to four ``core_clk`` flops and about 40 gates in a lane or the sequencer, two ``fab_clk`` flops as a synchronizer, and a gate into the read data of the register slave;
+- a changed condition or limit in a lane or the sequencer: a comparator term or an extra AND or OR term, two to six gates near the registers concerned;
+- a changed register default or constant: the swap of a tie or of one gate.
+
+A change that needs wide constant compares in every lane, as ECO 1's saturation flag did (209 cells at three lanes), or a change of the datapath arithmetic needs a new base.
+
+Spares come in groups of 14 cells, all of the L flavour, because a metal-only change cannot resize them and their leakage is negligible. Each instance is named ``spare_<group>_<kind>_<n>``.
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+     - inputs held by
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - tie-low (D)
+   * - ``nand2``, ``inv``, ``xor2``, ``buf``
+     - ``NAND2x1``, ``INVx1``, ``XOR2x1``, ``BUFx4f``
+     - 2, 2, 1, 1
+     - tie-low
+   * - ``nor2``, ``aoi22``, ``oai21``
+     - ``NOR2x1``, ``AOI22x1``, ``OAI21x1``
+     - 2, 1, 1
+     - tie-high
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     -
+
+The two ties of a group hold eleven inputs each and connect to nothing else. Spare outputs are open. A spare flop is a sink of its clock's tree and a link of its domain's scan chain, with its SE on ``scan_en``, so a change that takes it adds no clock sink and no chain link.
+
+The spares stage (``flow/spares.tcl``) runs after global placement and before the scan chains are stitched. It sets out groups on a 14 um lattice over the core, leaves out the points that fall on a stack or its halo, and puts each cell of a group on the nearest free legal site in two rows around its point, clear of fixed cells, slice sites and the macros' halos. In a slice band a flop is wider than the gaps between slice columns and takes the nearest row above or below with room. The four lattice groups nearest the register slave's registers have ``fab_clk`` flops, and all others ``core_clk`` flops. Where the lattice leaves a register more than 13 um from a spare flop of its clock (beside the stacks, and between the ``fab_clk`` groups of the west strip), a group is added at that register. Every spare is set FIRM as it is placed, so that the legalizations after the clock tree, the hold repair and the repair on the global routes never move or flip it, and the stage writes the record ``spares.txt`` of each spare's master, origin, orientation, group, region and clock. Spare gates, ties and tie nets are ``dont_touch``, so no repair sizes, removes or uses them. Spare flops are not, because the tree builder must connect them.
+
+The spare report (``scripts/spare_report.py``) runs on the placed DEF in CI (``make four-lanes-ci-flow``) and on the routed DEF in ``make signoff``. It counts groups and cells by region, kind and clock, and it fails unless every spare matches its record in master, origin and orientation, every spare input is on a tie of its own group, every spare flop is on the clock of its record and on a scan chain of that clock, no spare output drives a functional net, and every register of the design lies within 15 um of a spare flop of its own clock. The project's cell figures count spares apart from the design's cells (``spare_cells`` in the stage summaries).
+
+.. list-table:: Spares as built (run four-lanes-spares)
+   :header-rows: 1
+
+   * - region
+     - groups
+     - ``core_clk`` / ``fab_clk``
+     - cells
+     - area (um^2)
+   * - lane 0 to lane 3 (east of and below each stack)
+     - 23, 27, 24, 19
+     - all ``core_clk``
+     - 1,302
+     - 168.1
+   * - south band (bottom 16.2 um, beside the packer)
+     - 13
+     - 13 / 0
+     - 182
+     - 23.5
+   * - west strip (register slave and sequencer)
+     - 15
+     - 11 / 4
+     - 210
+     - 27.1
+   * - all
+     - 121
+     - 117 / 4
+     - 1,694
+     - 218.8
+
+The spares take 1.8% of the design's cell area and raise the utilization at global placement from 59.0% to 59.9% of the core. A change made with spares must keep every taken spare's master and place and the clock tree, and route only its own nets. The register slack table of the run record (``make four-lanes-register-slack``) bounds the gates and wire that a change can add in front of the control and status registers.

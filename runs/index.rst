@@ -266,3 +266,23 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 12,360
      - 82,898
+   * - :doc:`four-lanes-spares` (first layout)
+     - d7f2c3f
+     - spares stage to views, route after repair without slack weighting; whole sign-off with --record, SIGNOFF PASS (29 passed), setup under the 25 ps wanted
+     - +18.5
+     - 0
+     - +13.0 (FF)
+     - 33 gcell edges, 0 after repair
+     - 0
+     - 12,504 (218.8 of it spare)
+     - 82,292 and 1,694 spare
+   * - :doc:`four-lanes-spares`
+     - 6b96a99
+     - post-route ECO at a 45 ps setup margin; whole sign-off with --record, SIGNOFF PASS (29 passed), own checks and spare report passed
+     - +39.3
+     - 0
+     - +13.8 (FF)
+     - 33 gcell edges, 0 after repair
+     - 0
+     - 12,534 (218.8 of it spare)
+     - 82,795 and 1,694 spare

@@ -33,17 +33,17 @@ ffbp_engine_eco1,timed_endpoints,46004
 ffbp_engine_eco1,wire_length_um,398817
 ffbp_engine_four_lanes,bench_child_per_kcycle,1998
 ffbp_engine_four_lanes,bench_lanes,4
-ffbp_engine_four_lanes,cell_area_um2,12359.9
+ffbp_engine_four_lanes,cell_area_um2,12534.1
 ffbp_engine_four_lanes,child_per_lane_kcycle,499.5
 ffbp_engine_four_lanes,core_area_um2,24239.9
 ffbp_engine_four_lanes,die_area_um2,25112.1
 ffbp_engine_four_lanes,excepted_endpoints,592
 ffbp_engine_four_lanes,exceptions,12
-ffbp_engine_four_lanes,hold_slack_ns,0.014251
+ffbp_engine_four_lanes,hold_slack_ns,0.013775
 ffbp_engine_four_lanes,max_delays_ns,11
 ffbp_engine_four_lanes,period_ns,1
-ffbp_engine_four_lanes,power_mw,112.792
-ffbp_engine_four_lanes,setup_slack_ns,0.044162
+ffbp_engine_four_lanes,power_mw,113.209
+ffbp_engine_four_lanes,setup_slack_ns,0.039328
 ffbp_engine_four_lanes,synth_cells,74273
-ffbp_engine_four_lanes,timed_endpoints,59024
-ffbp_engine_four_lanes,wire_length_um,501577
+ffbp_engine_four_lanes,timed_endpoints,59508
+ffbp_engine_four_lanes,wire_length_um,503243

@@ -1,7 +1,7 @@
 four-lanes-spares: spare cells in the derivative's base
 =======================================================
 
-The derivative's base now holds spare cells, so that a later change of the block can be made in the metal layers alone (doc/spec.rst, Spare cells). The spares stage (``flow/spares.tcl``) places them after global placement and before the scan stitch, holds them FIRM, and writes their record; the spare report checks them on the placed design in CI and on the routed DEF in ``make signoff``. Everything else of release 2.0 is kept: outline, floorplan, slices, clock structure, constraints and limits. With the spares the route after the repair on the global routes left 16 gcell edges over capacity, three more than the derivative's limit of 13, and that route now runs without slack weighting, which leaves none. A first whole sign-off of that layout passed with only +18.5 ps of setup on the parent input paths, so the derivative's post-route ECO now repairs setup below 45 ps instead of 25 ps. The layout of commit 6b96a99 passed its whole sign-off with the record check and every own check.
+The derivative's base now holds spare cells, so that a later change of the block can be made in the metal layers alone (doc/spec.rst, Spare cells). The spares stage (``flow/spares.tcl``) places them after global placement and before the scan stitch, holds them FIRM, and writes their record; the spare report checks them on the placed design in CI and on the routed DEF in ``make signoff``. Everything else of release 2.0 is kept: outline, floorplan, slices, clock structure, constraints and limits. With the spares the route after the repair on the global routes left 16 gcell edges over capacity, three more than the derivative's limit of 13, and that route now runs without slack weighting, which leaves none. A first whole sign-off of that layout passed with only +18.5 ps of setup on the parent input paths, so the derivative's post-route ECO now repairs setup below 45 ps instead of 25 ps. The layout of commit 6b96a99 passed its whole sign-off, run with ``--record`` to write its figures, and every own check; run release-2.1 then compared those figures in its record check.
 
 Spares as built
 ---------------

@@ -24,3 +24,13 @@ equiv_run = cd $$(realpath $(1)) && $(EQUIV_TOOL) --config job.yaml > equiv.log 
 	|| { tail -30 equiv.log; exit 1; }
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQUIV_TOOL) --version
+
+# a metal-only change mapped onto the spare cells' masters alone: every other cell of their libraries is
+# dont_use, and DFFHQNx1 stands in for the spare scan flop, whose scan pins stay on their chain.
+# $(1) folder, $(2) source, $(3) the spare masters, $(4) top
+SPARE_FLOP_STAND_IN := DFFHQNx1_ASAP7_75t_L
+spare_libs = $(filter %_LVT_SS_nldm_211120.lib.gz %_LVT_SS_nldm_220122.lib.gz %_LVT_SS_nldm_220123.lib,$(SLOW_LIBS))
+spare_lib_cells = $(shell zcat -f $(spare_libs) | sed -n 's/^\s*cell\s*(\s*"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\}\s*).*/\1/p')
+spare_map_run = $(SYNTH_TOOL) --top $(4) $(foreach lib,$(spare_libs),--lib $(lib)) --threads $(THREADS) \
+	$(foreach cell,$(filter-out $(3) $(SPARE_FLOP_STAND_IN),$(spare_lib_cells)),--dont-use $(cell)) --same-polarity \
+	-o $(1)/mapped.v $(2) > $(1)/map.log 2>&1 || { tail -20 $(1)/map.log; exit 1; }

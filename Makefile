@@ -430,28 +430,31 @@ signoff-early: $(BUILD)/detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(EARLY_OUT)
 
 # the whole sign-off on the routed design, then the own checks; every step runs, and any failure fails.
-# Release 1.0 is signed off first, then ECO 1 on its own database, under the same arguments.
+# Release 1.0 is signed off first, then ECO 1 on its own database, the derivative, and ECO 2 on the
+# derivative's database, under the same arguments.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_JOBS ?= 4
-# the derivative's own arguments, for a first run that records its figures
+# the derivative's and ECO 2's own arguments, for a first run that records their figures
 FL_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+ECO2_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 # own checks of a finished database in folder $(1), with the rtl of folder $(2); names end in $(3);
-# the floorplan is held to floorplan DEF $(4) and settings $(5); spare pitch $(6) other than 0 adds the spare report
+# the floorplan is held to floorplan DEF $(4) and settings $(5); spare pitch $(6) other than 0 adds the spare report,
+# with the record of taken spares $(7) where an ECO took some; $(8) is the summary of a release whose clock tree is kept
 define own_checks
 	bash scripts/scan_shift.sh --report $(1)/reports/scan_chains.rpt $(1)/finish.v || failed="$$failed scan_shift$(3)"; \
 	$(PYTHON) scripts/slvt_share.py $(1)/finish.def || failed="$$failed slvt_share$(3)"; \
 	$(PYTHON) scripts/slice_report.py --sites $(1)/slice_sites.txt --def $(1)/finish.def \
 		| tee $(1)/reports/slices_routed.rpt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed slice_report$(3)"; \
 	bash $(2)/scripts/xcheck_reset.sh top || failed="$$failed xcheck_reset$(3)"; \
-	$(PYTHON) scripts/check_clock.py $(1)/reports/finish_summary.rpt || failed="$$failed check_clock$(3)"; \
+	$(PYTHON) scripts/check_clock.py $(1)/reports/finish_summary.rpt $(if $(8),--against $(8)) || failed="$$failed check_clock$(3)"; \
 	$(PYTHON) scripts/check_floorplan.py --def $(1)/finish.def --start-def $(4) \
 		--settings $(5) --require-scan --lef $(LEFS) || failed="$$failed check_floorplan$(3)"; \
 	$(if $(filter-out 0,$(6)),$(PYTHON) scripts/spare_report.py --def $(1)/finish.def --record $(1)/spares.txt \
-		--lef $(LEFS) | tee $(1)/reports/spares_routed.rpt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed spare_report$(3)";)
+		--lef $(LEFS) $(if $(7),--taken $(7)) | tee $(1)/reports/spares_routed.rpt; [ $${PIPESTATUS[0]} = 0 ] || failed="$$failed spare_report$(3)";)
 endef
 
-signoff: views eco1-views eco1-checks four-lanes-views four-lanes-checks
+signoff: views eco1-views eco1-checks four-lanes-views four-lanes-checks eco2-views eco2-checks
 	@failed=""; \
 	signoff run signoff/$(DESIGN_TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
 		|| failed="$$failed signoff"; \
@@ -463,6 +466,9 @@ signoff: views eco1-views eco1-checks four-lanes-views four-lanes-checks
 	signoff run signoff/$(FL_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_four_lanes $(FL_SIGNOFF_ARGS) \
 		|| failed="$$failed signoff_four_lanes"; \
 	$(call own_checks,$(FL_FLOW),$(FL)/src,_four_lanes,$(FL_FLOW)/floorplan.def,$(FL_SETTINGS),$(FL_SPARE_PITCH)) \
+	signoff run signoff/$(ECO2_NAME).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_eco2 $(ECO2_SIGNOFF_ARGS) \
+		|| failed="$$failed signoff_eco2"; \
+	$(ECO2_OWN_CHECKS) \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; else echo "signoff: all passed"; fi
 
 ci:
@@ -633,3 +639,137 @@ four-lanes-%: $(FL)/src.done
 .PHONY: signoff-function-four-lanes-ci
 signoff-function-four-lanes-ci: $(FL)/src.done
 	signoff run signoff/$(FL_NAME).toml --only lock,design,bench --out build/signoff/function_four_lanes_ci -j $(THREADS)
+
+# ECO 2 (release 2.2): CHILD_HELD and INFO.REVISION, in metal only on release 2.1's final database.
+# Its patches stand in eco/eco2/, outside ECO 1's wildcard, and go on after the derivative's.
+ECO2 := build/eco2
+ECO2_FLOW := $(ECO2)/flow
+ECO2_NAME := $(DESIGN_TOP)_four_lanes_eco2
+ECO2_PATCHES := $(FL_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+ECO2_RTL_FILES = $(addprefix $(ECO2)/src/,$(RTL_FILES))
+
+.PHONY: eco2-src eco2-model eco2-cases-check eco2-bench signoff-function-eco2 signoff-function-eco2-ci
+
+eco2-src: $(ECO2)/src.done
+
+$(ECO2)/inputs/src: FORCE
+	$(call stamp,find $(ECO1_SOURCE_DIRS) -type f | LC_ALL=C sort | xargs md5sum; md5sum $(ECO2_PATCHES) scripts/eco_source.sh)
+
+$(ECO2)/src.done: $(ECO2)/inputs/src
+	bash scripts/eco_source.sh $(ECO2) $(ECO2_PATCHES)
+	touch $@
+
+eco2-cases-check: $(ECO2)/src.done
+	cd $(ECO2)/src && $(PYTHON) model/gen_cases.py --lanes 4 --check
+
+eco2-model: $(ECO2)/src.done
+	cd $(ECO2)/src && $(PYTHON) -m pytest -q model/test_model.py
+
+eco2-bench: $(ECO2)/src.done
+	bash $(ECO2)/src/tb/run.sh
+
+signoff-function-eco2: $(ECO2)/src.done
+	signoff run signoff/$(ECO2_NAME).toml --only lock,design,bench,coverage,mutants --out build/signoff/function_eco2 -j $(THREADS)
+
+signoff-function-eco2-ci: $(ECO2)/src.done
+	signoff run signoff/$(ECO2_NAME).toml --only lock,design,bench --out build/signoff/function_eco2_ci -j $(THREADS)
+
+# reference synthesis of the patched rtl at four lanes, the netlist that the ECO's sign-off compares with
+$(ECO2)/synth/synth.v: $(ECO2)/src.done FORCE
+	$(FL_MAKE) --no-print-directory BUILD=$(ECO2)/reference RTL_FILES='$(ECO2_RTL_FILES)' synth
+	@mkdir -p $(ECO2)/synth
+	@cmp -s $(ECO2)/reference/synth/synth.v $@ || cp $(ECO2)/reference/synth/synth.v $@
+
+# the change: its terms found on nets of release 2.1's final netlist, and mapped onto the spare kinds alone
+ECO2_START := $(FL_FLOW)
+ECO2_MAP := $(ECO2)/map
+SPARE_MASTERS = $(shell awk '!/^\#/ { print $$2 }' $(ECO2_START)/spares.txt | sort -u)
+
+# release 2.1's final database comes from the derivative's flow
+$(ECO2_START)/finish.odb $(ECO2_START)/spares.txt:
+	$(MAKE) --no-print-directory four-lanes-finish
+
+$(ECO2_MAP)/inputs: FORCE | $(ECO2_START)/finish.odb
+	$(call stamp,md5sum $(ECO2_START)/finish.v $(ECO2_START)/finish.def $(ECO2_START)/spares.txt scripts/eco2_terms.py \
+		scripts/eco_patch.py)
+
+$(ECO2_MAP)/change.sv $(ECO2_MAP)/boundary.txt &: $(ECO2_MAP)/inputs
+	$(PYTHON) scripts/eco2_terms.py --netlist $(ECO2_START)/finish.v --def $(ECO2_START)/finish.def \
+		--lib $(SLOW_LIBS) --boundary $(ECO2_MAP)/boundary.txt --change $(ECO2_MAP)/change.sv
+
+$(ECO2_MAP)/mapped.v: $(ECO2_MAP)/change.sv tools/tools.mk
+	$(call spare_map_run,$(ECO2_MAP),$(ECO2_MAP)/change.sv,$(SPARE_MASTERS),eco2_change)
+
+# each mapped cell on a free spare, by the rule of scripts/eco2_map.py
+$(ECO2_MAP)/patch.txt $(ECO2_MAP)/taken.txt &: $(ECO2_MAP)/mapped.v $(ECO2_MAP)/boundary.txt scripts/eco2_map.py
+	$(PYTHON) scripts/eco2_map.py --mapped $(ECO2_MAP)/mapped.v --boundary $(ECO2_MAP)/boundary.txt \
+		--record $(ECO2_START)/spares.txt --netlist $(ECO2_START)/finish.v --def $(ECO2_START)/finish.def \
+		--lef $(CELL_LEFS) $(MACRO_LEF) --patch $(ECO2_MAP)/patch.txt --taken $(ECO2_MAP)/taken.txt \
+		| tee $(ECO2_MAP)/choice.txt
+
+# the ECO stage: spares connected and new paths timed on the frozen database, the changed nets routed
+# with every other net held, the wires spliced into the frozen DEF, then finish, GDS and views
+ECO2_SETTINGS := $(FL_SETTINGS) flow/four_lanes_eco2.tcl
+ECO2_ENV = BUILD=$(ECO2_FLOW) FLOW_SETTINGS='$(ECO2_SETTINGS)'
+eco2_settings = grep -hE '^set ($(1))\(' $(ECO2_SETTINGS)
+
+$(ECO2_FLOW)/inputs/eco: FORCE | $(ECO2_MAP)/patch.txt
+	$(call stamp,md5sum $(ECO2_MAP)/patch.txt $(ECO2_MAP)/taken.txt $(ECO2_START)/finish.def flow/eco2.tcl flow/eco2_route.tcl \
+		flow/eco2_load.tcl scripts/eco2_route_def.py $(flow_corners) $(ECO2_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(ECO2_FLOW)/eco.odb: $(ECO2_FLOW)/inputs/eco
+	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports
+	cp $(ECO2_START)/slice_sites.txt $(ECO2_START)/spares.txt $(ECO2_MAP)/taken.txt $(ECO2_FLOW)/
+	export $(ECO2_ENV) ECO_START=$(ECO2_START)/finish.odb ECO_PATCH=$(ECO2_MAP)/patch.txt && \
+		$(call pnr_run,flow/eco2.tcl,$(ECO2_FLOW)/logs/eco2.log)
+	$(PYTHON) scripts/eco2_route_def.py hold --def $(ECO2_FLOW)/eco2_connected.def --nets $(ECO2_FLOW)/eco2_nets.txt \
+		--tech-lef $(TECH_LEF) --out $(ECO2_FLOW)/eco2_route_in.def
+	export $(ECO2_ENV) ECO_ROUTE_DEF=$(ECO2_FLOW)/eco2_route_in.def && \
+		$(call pnr_run,flow/eco2_route.tcl,$(ECO2_FLOW)/logs/eco2_route.log)
+	$(PYTHON) scripts/eco2_route_def.py splice --def $(ECO2_FLOW)/eco2_connected.def \
+		--routed $(ECO2_FLOW)/eco2_routed_nets.def --nets $(ECO2_FLOW)/eco2_nets.txt --out $(ECO2_FLOW)/eco2_spliced.def
+	export $(ECO2_ENV) ECO_DEF=$(ECO2_FLOW)/eco2_spliced.def ECO_TAKEN=$(ECO2_FLOW)/taken.txt && \
+		$(call pnr_run,flow/eco2_load.tcl,$(ECO2_FLOW)/logs/eco2_load.log)
+	rm -f $(ECO2_FLOW)/eco2_route_in.def
+
+$(ECO2_FLOW)/inputs/finish: FORCE | $(ECO2_FLOW)/eco.odb
+	$(call stamp,md5sum $(ECO2_FLOW)/eco.def flow/finish.tcl $(flow_corners) $(FUNC_SDC) $(SHIFT_SDC); \
+		$(call eco2_settings,platform|finish|report))
+
+$(ECO2_FLOW)/finish.odb: $(ECO2_FLOW)/inputs/finish
+	export $(ECO2_ENV) && $(call pnr_run,flow/finish.tcl,$(ECO2_FLOW)/logs/finish.log)
+
+$(addprefix $(ECO2_FLOW)/finish.,def v spef lef) $(ECO2_FLOW)/finish_func.sdc $(ECO2_FLOW)/finish_shift.sdc: $(ECO2_FLOW)/finish.odb ;
+
+$(eval $(call flow_outputs,$(ECO2_FLOW),signoff/$(ECO2_NAME).toml,$(ECO2_NAME)))
+
+.PHONY: eco2-map eco2-route eco2-finish eco2-views
+eco2-map: $(ECO2_MAP)/patch.txt
+eco2-route: $(ECO2_FLOW)/eco.odb
+eco2-finish: $(ECO2_FLOW)/finish.odb
+eco2-views: $(call view_files,$(ECO2_FLOW),$(ECO2_NAME)) $(ECO2_FLOW)/$(ECO2_NAME).gds $(ECO2_FLOW)/views/report.txt
+
+# the taken spares and the changed nets' wires over the layout
+$(ECO2_FLOW)/eco2_spares.png: $(ECO2_FLOW)/finish.def scripts/eco2_picture.py
+	$(PYTHON) scripts/eco2_picture.py --def $< --record $(ECO2_FLOW)/spares.txt --taken $(ECO2_FLOW)/taken.txt \
+		--nets $(ECO2_FLOW)/eco2_nets.txt --lef $(LEFS) --out $@
+
+# the spare report must refuse a taken flop on the wrong clock: the record says that the core_clk flag
+# took a fab_clk spare flop
+.PHONY: eco2-checks eco2-own-checks eco2-spare-report-bad
+eco2-spare-report-bad: $(ECO2_FLOW)/finish.odb
+	awk '$$3 ~ /^child_held/ { $$4 = "fab_clk" } { print }' $(ECO2_FLOW)/taken.txt > $(ECO2_FLOW)/taken_wrong_clock.txt
+	@! $(PYTHON) scripts/spare_report.py --def $(ECO2_FLOW)/finish.def --record $(ECO2_FLOW)/spares.txt --lef $(LEFS) \
+		--taken $(ECO2_FLOW)/taken_wrong_clock.txt > $(ECO2_FLOW)/reports/spares_wrong_clock.rpt \
+		|| { echo "spare_report passed a taken flop on the wrong clock"; exit 1; }
+	@grep 'FAIL taken flop' $(ECO2_FLOW)/reports/spares_wrong_clock.rpt
+	@echo "spare_report refused the taken flop on the wrong clock"
+
+eco2-checks: eco2-cases-check $(ECO2_FLOW)/eco2_spares.png eco2-spare-report-bad
+
+ECO2_OWN_CHECKS = $(call own_checks,$(ECO2_FLOW),$(ECO2)/src,_eco2,$(FL_FLOW)/floorplan.def,$(ECO2_SETTINGS),$(FL_SPARE_PITCH),$(ECO2_FLOW)/taken.txt,$(FL_FLOW)/reports/finish_summary.rpt)
+
+eco2-own-checks: eco2-views
+	@failed=""; \
+	$(ECO2_OWN_CHECKS) \
+	if [ -n "$$failed" ]; then echo "own checks: failed:$$failed"; exit 1; else echo "own checks: all passed"; fi

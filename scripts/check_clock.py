@@ -7,6 +7,8 @@ LEAD_PS = (25.0, 80.0)
 SPREAD_PS = 50.0
 INSERTION_PS = 400.0
 UTILIZATION_PCT = 70.0
+# a metal-only change keeps the tree, so only extraction of the changed neighbours may move it
+AGAINST_PS = 2.0
 
 
 def read_summary(path):
@@ -22,6 +24,7 @@ def read_summary(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("summary", help="finish_summary.rpt of the routed design")
+    parser.add_argument("--against", help="finish_summary.rpt of the release whose clock tree must be kept")
     args = parser.parse_args()
 
     figures = read_summary(args.summary)
@@ -49,6 +52,17 @@ def main():
             if insertion[0] > INSERTION_PS:
                 faults.append(f"core_clk insertion at {corner} is {insertion[0]} ps, over {INSERTION_PS}")
             print(f"core_clk insertion {corner}: {insertion[0]:.1f} ps (at most {INSERTION_PS:.0f})")
+    if args.against:
+        before = read_summary(args.against)
+        for key in ("insertion_core_ss_ps", "spread_core_ss_ps", "insertion_fab_ss_ps"):
+            now = need(key)
+            if key not in before:
+                faults.append(f"{key} is missing from {args.against}")
+            elif now:
+                change = now[0] - before[key][0]
+                if abs(change) > AGAINST_PS:
+                    faults.append(f"{key} is {now[0]} ps against {before[key][0]} ps before, more than {AGAINST_PS} ps apart")
+                print(f"{key[:-3]}: {now[0]:.1f} ps against {before[key][0]:.1f} ps before ({change:+.1f}, at most {AGAINST_PS:.0f} apart)")
     utilization = need("utilization_pct")
     if utilization:
         if utilization[0] > UTILIZATION_PCT:

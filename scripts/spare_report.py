@@ -99,6 +99,77 @@ def read_record(check, path):
     return record
 
 
+def read_taken(check, path, record):
+    taken = {}
+    try:
+        handle = open(path)
+    except OSError as error:
+        check.require(False, f"cannot read the record of taken spares {path}: {error.strerror}")
+        return taken
+    with handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if not check.require(len(fields) == 4, f"taken record line {number} is not 'instance master function clock'"):
+                continue
+            name, master, function, clock = fields
+            if not check.require(name in record, f"taken spare {name} is not in the spare record"):
+                continue
+            check.require(name not in taken, f"the taken record names {name} twice")
+            check.require(master == record[name]["master"],
+                          f"taken spare {name} is recorded as {master}, the spare record says {record[name]['master']}")
+            if record[name]["kind"] == "flop":
+                check.require(clock in CLOCKS, f"taken flop {name} implements {function} on clock {clock}")
+            else:
+                check.require(clock == "-", f"taken gate {name} implements {function} with clock {clock}")
+            taken[name] = {"function": function, "clock": clock}
+    check.require(taken, f"no taken spares in {path}")
+    return taken
+
+
+def check_taken(check, netlist, kinds, record, taken):
+    print(f"{'taken spare':<22}{'master':<22}{'implements':<24}{'clock':<10}region")
+    for name, entry in sorted(taken.items()):
+        if not check.require(name in kinds, f"taken spare {name} is not in the DEF"):
+            continue
+        print(f"{name:<22}{record[name]['master']:<22}{entry['function']:<24}{entry['clock']:<10}"
+              f"{record[name]['region']}")
+        if record[name]["kind"] == "flop":
+            clock = netlist.clock_root(name)
+            check.require(clock == entry["clock"], f"taken flop {name} implements {entry['function']} of "
+                                                   f"{entry['clock']}, but its CLK reaches {clock}")
+            inputs = ["D"]
+        else:
+            inputs = netlist.pins(name, "INPUT")
+        for pin in inputs:
+            net = netlist.net_of.get((name, pin))
+            source, problem = netlist.driver(net) if net else (None, "no net")
+            if not check.require(not problem, f"taken spare {name} {pin}: {problem}"):
+                continue
+            check.require(kinds.get(source[0], (None, None))[1] not in TIES,
+                          f"taken spare {name} {pin} is still on the tie {plain(source[0])}")
+        for pin in netlist.pins(name, "OUTPUT"):
+            net = netlist.net_of.get((name, pin))
+            loads = [item for item in netlist.nets.get(net, []) if item != (name, pin)]
+            check.require(loads, f"taken spare {name} {pin} drives nothing")
+    print()
+
+
+def spares_left(record, taken):
+    left = defaultdict(Counter)
+    for name, entry in record.items():
+        if name not in taken and entry["kind"] not in TIES:
+            left[entry["region"]][entry["kind"]] += 1
+    kinds = [kind for kind, _, _ in KINDS if kind not in TIES]
+    print("spares left, by region and kind")
+    print(f"{'region':<8}" + "".join(f"{kind:>7}" for kind in kinds))
+    for region in sorted(left):
+        print(f"{region:<8}" + "".join(f"{left[region][kind]:>7}" for kind in kinds))
+    print(f"{'taken':<8}" + "".join(f"{sum(1 for name in taken if record[name]['kind'] == kind):>7}" for kind in kinds))
+    print()
+
+
 def section(check, text, name):
     header = re.search(rf"^{name}\s+(\d+)\s*;", text, re.M)
     end = text.find(f"\nEND {name}", header.end()) if header else -1
@@ -340,10 +411,12 @@ def tied_inputs(netlist, name, kind):
     return netlist.pins(name, "INPUT")
 
 
-def check_ties(check, netlist, kinds):
+def check_ties(check, netlist, kinds, taken=()):
     loose = defaultdict(list)
     tied = 0
     for name, (group, kind) in sorted(kinds.items()):
+        if name in taken:
+            continue
         for pin in tied_inputs(netlist, name, kind):
             net = netlist.net_of.get((name, pin))
             if net is None:
@@ -371,13 +444,13 @@ def check_ties(check, netlist, kinds):
                 if (inst, load) == (name, pin):
                     continue
                 other = kinds.get(inst, (None, None))
-                check.require(other[0] == group and load in tied_inputs(netlist, inst, other[1]),
+                check.require(other[0] == group and load in tied_inputs(netlist, inst, other[1]) and inst not in taken,
                               f"tie {name} reaches {plain(inst)} {load}, which is no spare input of group {group}")
     print(f"ties: {tied} spare inputs on their own group's {len(ties)} ties")
 
 
-def check_outputs(check, netlist, kinds):
-    gates = [name for name, (_, kind) in kinds.items() if kind not in TIES and kind != "flop"]
+def check_outputs(check, netlist, kinds, taken=()):
+    gates = [name for name, (_, kind) in kinds.items() if kind not in TIES and kind != "flop" and name not in taken]
     for name in sorted(gates):
         for pin in netlist.pins(name, "OUTPUT"):
             net = netlist.net_of.get((name, pin))
@@ -425,7 +498,7 @@ def trace_chains(check, netlist):
     return chains, chain_of
 
 
-def check_flops(check, netlist, kinds, record):
+def check_flops(check, netlist, kinds, record, taken=()):
     chains, chain_of = trace_chains(check, netlist)
     chain_clocks = {index: clock for index, _, clock in chains}
     flops = sorted(name for name, (_, kind) in kinds.items() if kind == "flop")
@@ -446,7 +519,7 @@ def check_flops(check, netlist, kinds, record):
 
         outputs = netlist.pins(name, "OUTPUT")
         net = netlist.net_of.get((name, outputs[0])) if outputs else None
-        for inst, pin in netlist.chain_loads(net) if net else []:
+        for inst, pin in netlist.chain_loads(net) if net and name not in taken else []:
             scan_out = inst == "PIN" and re.fullmatch(r"scan_out\[\d+\]", pin)
             shift = inst != "PIN" and pin == "SI" and (netlist.master(inst) or "").startswith(REGISTERS)
             check.require(scan_out or shift, f"{name} {outputs[0]} reaches {plain(inst)} {pin}, off the scan chain")
@@ -483,7 +556,7 @@ def nearest(points, x, y):
     return best
 
 
-def check_reach(check, netlist, kinds, dbu, limit):
+def check_reach(check, netlist, kinds, dbu, limit, taken=()):
     def usable(name):
         component = netlist.components[name]
         lef = netlist.lefs.get(component["master"])
@@ -491,7 +564,7 @@ def check_reach(check, netlist, kinds, dbu, limit):
 
     points = defaultdict(list)
     for name, (_, kind) in kinds.items():
-        if kind == "flop" and usable(name) and not netlist.clock_root(name).startswith("?"):
+        if kind == "flop" and name not in taken and usable(name) and not netlist.clock_root(name).startswith("?"):
             points[netlist.clock_root(name)].append((*centre(netlist, name, dbu), name))
     for clock in points:
         points[clock].sort()
@@ -535,6 +608,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--record", required=True, help="spare cell record written by the spares stage")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--taken", help="record of the spares that a metal-only ECO took")
     parser.add_argument("--max-distance", type=float, default=15.0,
                         help="largest distance from a register to a spare flop of its clock, in microns")
     args = parser.parse_args()
@@ -556,10 +630,14 @@ def main():
     if design["complete"] and lefs and record and not missing:
         spares = check_places(check, record, netlist, design["dbu"])
         kinds = spare_kinds(record, spares)
-        check_ties(check, netlist, kinds)
-        check_outputs(check, netlist, kinds)
-        check_flops(check, netlist, kinds, record)
-        check_reach(check, netlist, kinds, design["dbu"], args.max_distance)
+        taken = read_taken(check, args.taken, record) if args.taken else {}
+        if taken:
+            check_taken(check, netlist, kinds, record, taken)
+            spares_left(record, taken)
+        check_ties(check, netlist, kinds, taken)
+        check_outputs(check, netlist, kinds, taken)
+        check_flops(check, netlist, kinds, record, taken)
+        check_reach(check, netlist, kinds, design["dbu"], args.max_distance, taken)
 
     for fault in check.faults:
         print(f"FAIL {fault}")

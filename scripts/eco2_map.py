@@ -1,0 +1,253 @@
+#!/usr/bin/env python3
+"""Takes a free spare cell for every cell of the mapped change and writes the connections of the metal-only ECO."""
+
+import argparse
+import os
+import re
+import sys
+import tempfile
+from collections import deque
+
+from eco_patch import read_def_locations, read_lef_pins, read_netlist
+
+# the mapping's stand-in for the spare scan flop, whose scan pins stay on their chain
+FLOP_STAND_IN = {"DFFHQNx1_ASAP7_75t_L": "SDFHx1_ASAP7_75t_L"}
+FLOP_PINS = {"CLK", "D", "QN"}
+# a net that runs further than this from its driver gets a spare buffer at the driver
+BUFFER_REACH_UM = 40
+PREFIX = "eco2_"
+
+
+def read_mapped(path):
+    # the mapping writes register names with a plain dollar sign and a suffix of its own, which go
+    with open(path) as handle:
+        text = re.sub(r"\$_\w+", "", handle.read())
+    with tempfile.NamedTemporaryFile("w", suffix=".v", delete=False) as handle:
+        handle.write(text)
+    try:
+        return read_netlist(handle.name)
+    finally:
+        os.unlink(handle.name)
+
+
+def read_record(path):
+    spares = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            name, master, x, y, orient, group, kind, region, clock = line.split()
+            spares[name] = {"master": master, "kind": kind, "region": region, "clock": clock, "group": group}
+    if not spares:
+        sys.exit(f"no spare cells in {path}")
+    return spares
+
+
+def read_boundary(path):
+    boundary = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            port, net = line.split()
+            boundary[port] = net
+    return boundary
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--mapped", required=True, help="the change, mapped onto the spare cells' masters")
+    parser.add_argument("--boundary", required=True, help="ports of the change and their existing nets")
+    parser.add_argument("--record", required=True, help="the spare cells' record")
+    parser.add_argument("--netlist", required=True, help="final netlist of the frozen release")
+    parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the frozen release")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--patch", required=True, help="connections, written")
+    parser.add_argument("--taken", required=True, help="record of the taken spares, written")
+    args = parser.parse_args()
+
+    directions = read_lef_pins(args.lef)
+    ports, cells = read_mapped(args.mapped)
+    _, frozen = read_netlist(args.netlist)
+    boundary = read_boundary(args.boundary)
+    spares = read_record(args.record)
+    locations = read_def_locations(args.def_path)
+    missing = sorted(port for port in ports if port not in boundary and port not in ("core_clk", "fab_clk"))
+    if missing:
+        sys.exit(f"ports of the change without a net: {missing}")
+
+    # the frozen nets' pins, and the spares' own connections
+    net_pins = {}
+    for name, (master, pins) in frozen.items():
+        for pin, net in pins.items():
+            net_pins.setdefault(net, []).append(name)
+    spare_pins = {name: frozen[name][1] for name in spares if name in frozen}
+    if len(spare_pins) != len(spares):
+        sys.exit("spare cells of the record are missing from the frozen netlist")
+
+    # each net of the change: an existing net, or a new one named after the mapping's
+    def net_of(net):
+        if net in boundary:
+            target = boundary[net]
+            if "/" in target:
+                return f"{PREFIX}{net}"
+            return target
+        if net in ("core_clk", "fab_clk"):
+            return net
+        return PREFIX + net.strip("_")
+
+    drivers = {}
+    readers = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            if directions[master][pin] == "OUTPUT":
+                drivers[net] = name
+            else:
+                readers.setdefault(net, []).append(name)
+
+    # logic distance from the existing nets, flops included, ties by name
+    distance = {}
+    queue = deque()
+    for name, (master, pins) in sorted(cells.items()):
+        inputs = [net for pin, net in pins.items() if directions[master][pin] != "OUTPUT" and pin != "CLK"]
+        if any(net in boundary for net in inputs):
+            distance[name] = 1
+            queue.append(name)
+    while queue:
+        name = queue.popleft()
+        master, pins = cells[name]
+        for pin, net in pins.items():
+            if directions[master][pin] == "OUTPUT":
+                for reader in sorted(readers.get(net, [])):
+                    if reader not in distance:
+                        distance[reader] = distance[name] + 1
+                        queue.append(reader)
+    unreached = sorted(set(cells) - set(distance))
+    if unreached:
+        sys.exit(f"cells of the change not reached from its inputs: {unreached}")
+    order = sorted(cells, key=lambda name: (distance[name], name))
+
+    # the nearest free spare of the same master (and clock) to the known pins of the nets it connects
+    taken = {}
+    place = {}
+
+    def known_points(name):
+        master, pins = cells[name]
+        points = []
+        for pin, net in pins.items():
+            if pin == "CLK":
+                continue
+            if net in boundary:
+                target = boundary[net]
+                if "/" in target:
+                    points.append(locations[target.split("/")[0]][:2])
+                else:
+                    points.extend(locations[pin_owner][:2] for pin_owner in net_pins.get(target, [])
+                                  if pin_owner in locations)
+                continue
+            for other in [drivers.get(net)] + readers.get(net, []):
+                if other and other != name and other in place:
+                    points.append(place[other])
+        return points
+
+    lines = []
+    for name in order:
+        master, pins = cells[name]
+        spare_master = FLOP_STAND_IN.get(master, master)
+        clock = pins.get("CLK")
+        points = known_points(name)
+        if not points:
+            sys.exit(f"{name}: no pin of its nets has a place")
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        free = [spare for spare, entry in spares.items() if entry["master"] == spare_master
+                and spare not in taken.values() and (clock is None or entry["clock"] == clock)]
+        if not free:
+            sys.exit(f"{name}: no free spare {spare_master}" + (f" on {clock}" if clock else ""))
+        choice = min(free, key=lambda spare: (manhattan(locations[spare], (x, y)), spare))
+        taken[name] = choice
+        place[name] = locations[choice][:2]
+        lines.append(f"# {name} {master} -> {choice} ({spares[choice]['region']}), "
+                     f"{manhattan(place[name], (x, y)):.1f} um from ({x:.1f}, {y:.1f}), order {distance[name]}")
+
+    # long nets get a spare buffer beside their driver
+    buffers = {}
+    for net, driver in sorted(drivers.items()):
+        sinks = [place[reader] for reader in readers.get(net, [])]
+        if net in boundary and "/" not in boundary[net]:
+            sinks.extend(locations[owner][:2] for owner in net_pins.get(boundary[net], []) if owner in locations)
+        reach = max((manhattan(place[driver], sink) for sink in sinks), default=0)
+        if reach > BUFFER_REACH_UM:
+            free = [spare for spare, entry in spares.items() if entry["kind"] == "buf" and spare not in taken.values()
+                    and spare not in buffers.values()]
+            choice = min(free, key=lambda spare: (manhattan(locations[spare], place[driver]), spare))
+            buffers[net] = choice
+            lines.append(f"# net {net} reaches {reach:.1f} um from {taken[driver]}: buffered by {choice} "
+                         f"({manhattan(locations[choice], place[driver]):.1f} um from the driver)")
+
+    # a taken flop keeps driving its scan link, which also carries its output to the change
+    driver_net = {}
+    for net, driver in drivers.items():
+        master, pins = cells[driver]
+        pin = next(pin for pin, other in pins.items() if other == net)
+        existing = spare_pins[taken[driver]].get(pin)
+        if existing:
+            driver_net[net] = existing
+        else:
+            driver_net[net] = net_of(net) + ("_driver" if net in buffers else "")
+    reader_net = {net: (net_of(net) if net in buffers else driver_net[net]) for net in drivers}
+    if any(net in buffers and net in boundary for net in drivers):
+        sys.exit("an output of the change needs a buffer")
+
+    # connections: new nets, spare inputs off their ties, outputs on the change's nets
+    patch = list(lines)
+    created = set()
+
+    def new_net(net):
+        if net.startswith(PREFIX) and net not in created:
+            created.add(net)
+            patch.append(f"net {net}")
+
+    for bit in (4, 9):
+        instance, pin = boundary[f"hrdata_{bit}_old"].split("/")
+        new_net(f"{PREFIX}hrdata_{bit}_old")
+        patch.append(f"connect {instance} {pin} {PREFIX}hrdata_{bit}_old")
+    for name in order:
+        master, pins = cells[name]
+        spare = taken[name]
+        for pin, net in sorted(pins.items()):
+            if pin == "CLK":
+                continue
+            if directions[master][pin] == "OUTPUT":
+                target = driver_net[net]
+                if target == spare_pins[spare].get(pin):
+                    continue
+            else:
+                target = reader_net.get(net, net_of(net))
+            new_net(target)
+            patch.append(f"connect {spare} {pin} {target}")
+    for net, buffer in buffers.items():
+        new_net(reader_net[net])
+        patch.append(f"connect {buffer} A {driver_net[net]}")
+        patch.append(f"connect {buffer} Y {reader_net[net]}")
+
+    with open(args.patch, "w") as handle:
+        handle.write("\n".join(patch) + "\n")
+    with open(args.taken, "w") as handle:
+        handle.write("# instance master function clock (the change's cell that each taken spare implements)\n")
+        for name in order:
+            spare = taken[name]
+            clock = cells[name][1].get("CLK", "-")
+            handle.write(f"{spare} {spares[spare]['master']} {name} {clock}\n")
+        for net, buffer in buffers.items():
+            handle.write(f"{buffer} {spares[buffer]['master']} buffer_{net.strip('_')} -\n")
+    print("\n".join(lines))
+    print(f"{len(taken) + len(buffers)} spares taken, {len(created)} new nets")
+
+
+if __name__ == "__main__":
+    main()

@@ -202,3 +202,43 @@ The plan for spare cells in the derivative's base (release 2.1) and for a later 
      - minor
      - A path changed by an ECO keeps the slack of that path, not the block's worst. The 14 um lattice, with groups added where it leaves a register farther away, keeps every register within 15 um of a spare flop on its clock. The run record gives the worst setup slack at the registers that status and condition changes touch.
      - the slack table of ``make four-lanes-register-slack`` in run four-lanes-spares, and the spare report's largest register distance
+
+ECO 2
+-----
+
+The plan for ECO 2 (release 2.2, :doc:`spec`, ECO 2: child held and revision) was read against the sources of release 2.1 in the same way, for faults in operation, at limits and mode changes, and against the budgets. Five faults were shown, and the plan was fixed for each before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E4
+     - CHILD_HELD first taken as ``chd_valid`` high and ``chd_ready`` low at an edge. Each lane fills a beat in 8 cycles, so with the sink mostly ready each lane's two-beat buffer holds 0 or 1 beat, and a sink that pauses one cycle in a stage sets the bit in every stage although no lane ever held. Software then never gets a stage time it can trust.
+     - serious
+     - The packer's new register ``held`` takes "some lane's ``room`` is low", a lane that holds for the child port. No input pin feeds the new logic.
+     - the patched bench's tests with the sink always ready (0), with short refusals that fill no buffer (0) and with a held sink (1), and the planted fault ``eco2_set_by_refusal``
+   * - E5
+     - ECO 1's patches are every ``eco/*.patch``, and the derivative's are those and ``four_lanes/*.patch``. A new ``eco/eco2.patch`` sorts before ``eco/rtl.patch`` and fails on the three-lane copy, whose ``core_status`` is 7 bits, so ``make signoff`` stops at release 1.1. A patch that does apply puts CHILD_HELD into releases 1.1 and 2.1, release 2.1 is synthesized again and ECO 2's frozen start moves.
+     - serious
+     - ECO 2's patches stand in ``eco/eco2``, outside that wildcard, and go on after the derivative's patches. The final databases of releases 1.0, 1.1 and 2.1 stay unchanged.
+     - the checksums of the three final DEFs in run eco2 and in the release 2.2 run
+   * - E6
+     - All 242 spare flops have one master, and in the west strip ``core_clk`` groups stand between the four ``fab_clk`` groups. Taking the nearest free flop of the same master, the first synchronizer stage lands on a ``core_clk`` flop beside the flag, so the crossing falls on the second stage alone, and the crossing and equivalence checks fail. The frozen clock tree cannot move the flop to ``fab_clk``.
+     - serious
+     - A mapped flop takes a free spare of its master and of its register's clock, from the spare record. The spare report checks each taken flop's clock against the clock of the register that it implements.
+     - the spare report on ECO 2's routed DEF (shown failing on a taken record with the flag on a ``fab_clk`` flop, ``make eco2-spare-report-bad``), and sign-off's crossing and equivalence checks
+   * - E7
+     - As first planned, the path from the ``chd_ready`` pin through its input buffer and one NOR2 to the new register is about 30 ps at FF, against an input minimum delay of 0, 8 ps of hold uncertainty and about 5 ps of flop hold. A spare flop whose clock lags the mean by 17 ps fails hold, and a metal-only change has no hold buffer.
+     - serious
+     - E4 removes the pin from the new logic. Every new path is timed for setup at SS and hold at FF on release 2.1's database before the change is routed, and a path under the stage's margins gets delay from spare cells. The run record gives each new path's slacks.
+     - the new-path table of ``flow/eco2.tcl`` in run eco2, and sign-off's setup and hold checks on ECO 2's database
+   * - E8
+     - The bench reads STATUS at every poll while a stage runs. Bit 9 reaches ``ahb_hrdata`` two ``core_clk`` cycles after a lane first holds, plus up to 4 ``fab_clk`` cycles, about 12 ns, so a poll 5 ns after the first hold reads 0 while the bench's record holds 1.
+     - minor
+     - Bit 9 is compared exactly at the end of a stage. While a stage runs the bench accepts 0 until 2 ``core_clk`` and 4 ``fab_clk`` cycles after the first hold, as for SATURATED.
+     - the patched bench's backpressure tests

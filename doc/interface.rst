@@ -3,7 +3,7 @@ Interface of the merge engine
 
 ``ffbp_engine`` is seen from outside through four transfer ports, two clocks with their resets, and the scan ports. Everything on this page is observable at the pins and is what the testbench checks. The arithmetic behind the child samples is defined in :doc:`spec`.
 
-The page holds for releases 1.0 and 1.1 and for the four-lane derivative, which is release 1.1 built with four lanes (:doc:`spec`, Derivative: four lanes). Its ports, registers and transfer rules are release 1.1's, and only INFO.LANES reads differently. Note that a group is LANES descriptors, so the order of the parent beats of a stage follows that value (Parent port).
+The page holds for releases 1.0 and 1.1 and for the four-lane derivative, which is release 1.1 built with four lanes (:doc:`spec`, Derivative: four lanes). Its ports, registers and transfer rules are release 1.1's, and only INFO.LANES reads differently. Release 2.2, the derivative after ECO 2, adds STATUS.CHILD_HELD and INFO.REVISION and changes nothing else. Note that a group is LANES descriptors, so the order of the parent beats of a stage follows that value (Parent port).
 
 A transfer on a valid/ready port takes place at a rising edge of ``core_clk`` at which both valid and ready are high. Once valid is high, the sender holds valid and data until the transfer. A receiver may raise or lower ready at any time. Every output of the engine comes from a register.
 
@@ -197,7 +197,7 @@ A parent beat or a descriptor that was offered when the stage ended stays on its
 4. Write CTRL with FLUSH 0, and ENABLE 0 or 1.
 5. Wait until STATUS.FLUSHING reads 0, and only then start the sources for the new stage, because a transfer offered before that can still be taken and discarded.
 
-An ENABLE of 1 ends the flush, so a rising edge of ENABLE never meets it, and the ports open for the new stage only after the flush has closed them. FLUSH has no effect while ENABLE is 1, and a stage that ended with DONE needs no flush. STATUS bits 1 to 5, and SATURATED in release 1.1, keep their values through a flush and clear at the start of the next stage. STATUS.FLUSHING follows a CTRL write within 6 ``core_clk`` and 4 ``fab_clk`` cycles of the edge that ends its data phase. The flush crosses to the core domain as one request, set by a write of FLUSH 1 and ENABLE 0, so a write that changes both bits never opens the ports for a flush that was not written.
+An ENABLE of 1 ends the flush, so a rising edge of ENABLE never meets it, and the ports open for the new stage only after the flush has closed them. FLUSH has no effect while ENABLE is 1, and a stage that ended with DONE needs no flush. STATUS bits 1 to 5, SATURATED from release 1.1 and CHILD_HELD in release 2.2 keep their values through a flush and clear at the start of the next stage. STATUS.FLUSHING follows a CTRL write within 6 ``core_clk`` and 4 ``fab_clk`` cycles of the edge that ends its data phase. The flush crosses to the core domain as one request, set by a write of FLUSH 1 and ENABLE 0, so a write that changes both bits never opens the ports for a flush that was not written.
 
 Registers
 ---------
@@ -221,10 +221,10 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - ENABLE: a rising edge starts a stage, a falling edge while BUSY aborts it. FLUSH: with ENABLE 0, parent beats and descriptors are taken and discarded (see Abort)
    * - 0x004
      - STATUS
-     - 0 BUSY, 1 DONE, 2 CONFIG_ERROR, 3 WINDOW_ERROR, 4 STALL_ERROR, 5 NEGATIVE_RADICAND, 6 FLUSHING, 7 SATURATED (release 1.1), 8 WRITE_IGNORED
+     - 0 BUSY, 1 DONE, 2 CONFIG_ERROR, 3 WINDOW_ERROR, 4 STALL_ERROR, 5 NEGATIVE_RADICAND, 6 FLUSHING, 7 SATURATED (release 1.1), 8 WRITE_IGNORED, 9 CHILD_HELD (release 2.2)
      - RO, bit 8 W1C
      - 0
-     - bits 0 to 7 come from the core domain. Bits 1 to 5 and 7 are cleared at every rising edge of ENABLE, including one whose stage is refused, and bit 6 follows the flush. Bit 7 reads 0 in release 1.0
+     - bits 0 to 7 and 9 come from the core domain. Bits 1 to 5, 7 and 9 are cleared at every rising edge of ENABLE, including one whose stage is refused, and bit 6 follows the flush. Bit 7 reads 0 in release 1.0, and bit 9 reads 0 before release 2.2
    * - 0x008
      - R0
      - 21:0
@@ -269,12 +269,14 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - beams whose last child beat has left in this stage
    * - 0x024
      - INFO
-     - 3:0 LANES
+     - 3:0 LANES, 7:4 REVISION
      - RO
-     - LANES
-     - lane count of the build: 3 in releases 1.0 and 1.1, 4 in the four-lane derivative
+     - LANES, REVISION
+     - LANES: lane count of the build, 3 in releases 1.0 and 1.1 and 4 in the four-lane derivative. REVISION: metal revision of the build, 1 in release 2.2 and 0 before. INFO reads 0x3 in releases 1.0 and 1.1, 0x4 in releases 2.0 and 2.1, and 0x14 in release 2.2
 
 SATURATED is 1 when the rotator of any lane has saturated the I or the Q part of a contribution of the current stage (see :doc:`spec`, Arithmetic, step 6). A rotation can raise \|I\| or \|Q\| by up to a factor of sqrt(2), so a parent sample near full scale can clip. Software that chooses the scale of a stage's input can then scale it down and run the stage again. Like bits 1 to 5, SATURATED is cleared at every rising edge of ENABLE in the core domain, including one whose stage is refused, keeps its value after DONE, after an abort and through a flush, is cleared by a core reset and is kept through a register reset. It is set at least one ``core_clk`` cycle before DONE, so a read that returns DONE also returns the stage's final SATURATED. After an abort it holds what the contributions that had left the rotator set, so a saturated contribution that was still in a lane when the stage ended may or may not have set it. It is added in release 1.1, and in release 1.0 bit 7 reads 0.
+
+CHILD_HELD is 1 when some lane held for the child port during the current stage, that is, when at a ``core_clk`` edge the two-beat child buffer of some lane was full, so that the lane could not hand on its next beat. A stage in which a lane held says nothing about the engine's own rate, so software that measures a stage's time discards it. A lane fills a beat in 8 cycles and the child port serves the lanes in turn at up to a beat a cycle, so with ``chd_ready`` always high no buffer fills and the bit stays 0. A single refused beat, or refusals that leave every buffer with room, leave it at 0 as well, and only a sink that refuses long enough for a buffer to fill sets it. Like bits 1 to 5 and 7, CHILD_HELD is cleared at every rising edge of ENABLE in the core domain, including one whose stage is refused, keeps its value after DONE, after an abort and through a flush, is cleared by a core reset and is kept through a register reset. The core registers the full buffer in one ``core_clk`` cycle and sets the flag in the next, and a read sees the flag up to 4 ``fab_clk`` cycles later. A lane that holds still has a beat to send, so the flag is set at least one ``core_clk`` cycle before DONE, and a read that returns DONE also returns the stage's final CHILD_HELD. It is added in release 2.2, and in every earlier release bit 9 reads 0.
 
 R0 to SCALE are the stage registers. A write to one of them while ENABLE is 1 is ignored, completes OKAY and sets WRITE_IGNORED. Writing 1 to STATUS bit 8 clears WRITE_IGNORED, and other STATUS bits ignore writes. Writes to BEAMS_DONE and INFO are ignored and complete OKAY. Core-domain STATUS bits and BEAMS_DONE reach the register domain through synchronizers, so a read sees them up to 4 ``fab_clk`` cycles after they change. The bits cross one by one, so software waits for DONE or an error bit rather than for BUSY low. BEAMS_DONE follows the count of finished beams at most one step in 4 ``core_clk`` cycles. BEAMS_DONE is cleared at the start of a stage, which changes several bits of its Gray code at once, so a read within 4 ``fab_clk`` cycles of a stage start can return any value.
 
@@ -303,14 +305,14 @@ Both resets are synchronous, active low, and registered at their pins. A reset i
      - core domain
      - register domain
    * - ``core_rst_n`` low
-     - ``par_ready``, ``dsc_ready`` and ``chd_valid`` are low from the first edge at which the pin is sampled low. The stage ends, and lanes, rings and buffers are emptied. BUSY, DONE, the error flags and SATURATED clear.
+     - ``par_ready``, ``dsc_ready`` and ``chd_valid`` are low from the first edge at which the pin is sampled low. The stage ends, and lanes, rings and buffers are emptied. BUSY, DONE, the error flags, SATURATED and CHILD_HELD clear.
      - Registers keep their values. Bus accesses complete normally, STATUS reads show idle and BEAMS_DONE reads 0.
    * - ``core_rst_n`` released
      - The ports stay closed until the next rising edge of ENABLE, which must come after the release. ENABLE held at 1 through the reset does not restart the engine.
      -
    * - ``fab_rst_n`` low
      - The falling ENABLE aborts a running stage, as in Abort, counted from the ``fab_clk`` edge after the one that first samples the pin low. BEAMS_DONE keeps the core's count.
-     - Every register returns to its reset value, except STATUS bits 0 to 6 (0 to 7 in release 1.1), which are the core's and keep their values. Address phases at edges that sample the pin low are ignored and answered OKAY, with ``ahb_hrdata`` 0.
+     - Every register returns to its reset value, except STATUS bits 0 to 6 (0 to 7 from release 1.1, and 9 in release 2.2), which are the core's and keep their values. Address phases at edges that sample the pin low are ignored and answered OKAY, with ``ahb_hrdata`` 0.
    * - ``fab_rst_n`` released
      -
      - An address phase at the first ``fab_clk`` edge that samples the pin high is taken.

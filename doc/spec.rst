@@ -189,7 +189,7 @@ Clocks, resets and test
    * - stage registers R0 to SCALE
      - fab to core
      - held data, copied at the synchronized rising edge of ENABLE; writes are refused while ENABLE is 1
-   * - STATUS bits 0 to 6, and bit 7 in release 1.1
+   * - STATUS bits 0 to 6, bit 7 from release 1.1, and bit 9 in release 2.2
      - core to fab
      - two-flop synchronizer on each level
    * - BEAMS_DONE
@@ -461,3 +461,42 @@ The spare report (``scripts/spare_report.py``) runs on the placed DEF in CI (``m
      - 218.8
 
 The spares take 1.8% of the design's cell area and raise the utilization at global placement from 59.0% to 59.9% of the core. A change made with spares must keep every taken spare's master and place and the clock tree, and route only its own nets. The register slack table of the run record (``make four-lanes-register-slack``) bounds the gates and wire that a change can add in front of the control and status registers.
+
+ECO 2: child held and revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is release 2.1 (commit b716870) with STATUS.CHILD_HELD and INFO.REVISION (:doc:`interface`), made on release 2.1's final layout with its spare cells and in the metal layers M1 to M4 and their vias alone. Nothing else in the design changes, and the outline, pins, clock tree and constraints are release 2.1's.
+
+The output packer registers ``held`` every ``core_clk`` cycle as "some lane's ``room`` is low", from the lanes' buffer counts in the south band, so no input pin feeds the new logic. The descriptor sequencer keeps the sticky flag ``child_held`` beside the other flags, set when ``held`` is 1 and cleared by the same core reset and stage start term. The register slave has a ninth status synchronizer and puts the flag on bit 9 of STATUS, and INFO gets the constant REVISION = 1 in bits 7:4. That is four flip-flops (two on ``core_clk``, two on ``fab_clk``) and a handful of gates, one long ``core_clk`` hop from the south band to the west strip, and no new port.
+
+The RTL, model, case and testbench change is a set of patches in ``eco/eco2``, applied after the derivative's patches to a copy in ``build/eco2/src``, so releases 1.0, 1.1 and 2.1 build as before. The change reaches the layout in five steps (``make eco2-views``):
+
+#. ``scripts/eco2_terms.py`` finds the nets of release 2.1's final netlist that already compute the change's input terms: each lane's ``room``, or failing that its two buffer count bits, the sequencer's clear term (core reset or stage start), and the two read selects of STATUS and INFO. A net is a candidate when its simulated value over 512 random register states equals the term or its complement, and it is taken when an exhaustive evaluation over its whole cone, which may reach only the term's registers, agrees, its driver lies within 15 um of the term's registers, and its wires reach no layer above M4, so that it can be routed again without a frozen mask. The read data leaves through the output buffers of ``ahb_hrdata[4]`` and ``ahb_hrdata[9]``, whose outputs the change takes over. The script writes the change as a module over these terms.
+#. Synthesis maps that module onto the spare kinds alone (NAND2x1, NOR2x1, INVx1, AOI22x1, OAI21x1, XOR2x1 and BUFx4f of the L flavour, with DFFHQNx1 standing in for the spare scan flop), keeping each register's polarity.
+#. ``scripts/eco2_map.py`` gives each mapped cell a free spare of its master and, for a flop, of its register's clock from the spare record. Cells are taken in order of their logic distance from the existing nets (breadth first through the change, flops included, ties by name), and each takes the nearest free spare to the centre of the pins already placed on the nets that it connects. A net that then runs more than 40 um from its driver gets the free BUFx4f nearest its driver. A taken flop keeps its clock, its scan enable and its scan link, which also carries its output to the change, so the change adds no clock sink and no chain link.
+#. ``flow/eco2.tcl`` reads release 2.1's final database, moves the taken spares' inputs from their ties onto the change's nets, sets them ``dont_touch`` and checks that no cell was added, removed, resized or moved. It then times every new path on the frozen database, setup at SS and hold at FF with placement estimates on the changed nets, and stops if a path is under 100 ps of setup or 15 ps of hold, since such a path needs delay from spare cells (an inverter pair or a buffer) before the change is routed. No repair runs.
+#. The changed nets are routed on M2 to M4, with cell pins reached on M1, in a session of their own (``flow/eco2_route.tcl``) that reads every other net as special wiring, which the router leaves as it is. ``scripts/eco2_route_def.py`` writes that input and splices the new wires into release 2.1's DEF, and ``flow/eco2_load.tcl`` reads the result, sets the spares FIRM and their gates ``dont_touch`` again and checks placement and grid. The finish stage, GDS and views follow on this database in ``build/eco2/flow``.
+
+Sign-off's frozen check holds the result to release 2.1's final DEF: base layers, ports, pins, pin order, outline and clock tree unchanged with no exception, and M5 to M9 with the vias V4 to V8 unchanged. Its goals allow no cell added, removed, resized or moved, and at most 50 nets rerouted. That ceiling was set from the change as mapped, before the first sign-off run:
+
+.. list-table:: Nets of ECO 2
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - new nets between taken spares and the two output buffers
+     - 15
+   * - existing nets that gain a spare input (seven buffer count or room nets, the clear term, two read selects)
+     - 10
+   * - port nets ``ahb_hrdata[4]`` and ``ahb_hrdata[9]``, now driven by a spare
+     - 2
+   * - scan links of the four taken flops, which gain a functional load
+     - 4
+   * - tie nets that lose a pin
+     - 10
+   * - changed nets
+     - 41
+   * - allowance for neighbours, which the router holds and so should not move
+     - 9
+   * - ceiling
+     - 50

@@ -355,6 +355,8 @@ $(FLOW_BAD)/%.result: tests/cases/flow_bad/%.tcl $(BUILD)/detail_place.odb FORCE
 check-own-bad: $(BUILD)/detail_place.odb four-lanes-spare-report-bad
 	@! $(PYTHON) scripts/slvt_share.py tests/cases/slvt_bad.v || { echo "slvt_share passed a bad netlist"; exit 1; }
 	@! $(PYTHON) scripts/check_clock.py tests/cases/clock_bad_summary.rpt || { echo "check_clock passed a bad summary"; exit 1; }
+	@! $(PYTHON) scripts/check_clock.py tests/cases/clock_tree_moved.rpt --against tests/cases/clock_tree_before.rpt \
+		|| { echo "check_clock passed a tree whose insertion moved by 5 ps"; exit 1; }
 	@awk '/^#/ { print; next } { $$3 += 2700; print }' $(BUILD)/slice_sites.txt > $(BUILD)/slice_sites_shifted.txt
 	@! $(PYTHON) scripts/slice_report.py --sites $(BUILD)/slice_sites_shifted.txt --def $(BUILD)/placed.def \
 		|| { echo "slice_report passed sites ten rows off"; exit 1; }
@@ -693,16 +695,35 @@ $(ECO2_MAP)/inputs: FORCE | $(ECO2_START)/finish.odb
 	$(call stamp,md5sum $(ECO2_START)/finish.v $(ECO2_START)/finish.def $(ECO2_START)/spares.txt scripts/eco2_terms.py \
 		scripts/eco_patch.py)
 
-$(ECO2_MAP)/change.sv $(ECO2_MAP)/boundary.txt &: $(ECO2_MAP)/inputs
-	$(PYTHON) scripts/eco2_terms.py --netlist $(ECO2_START)/finish.v --def $(ECO2_START)/finish.def \
-		--lib $(SLOW_LIBS) --boundary $(ECO2_MAP)/boundary.txt --change $(ECO2_MAP)/change.sv
+# the change and its terms are committed in eco/eco2 (generated; make eco2-change), and make signoff checks
+# them against the generator on release 2.1's final netlist
+ECO2_CHANGE := eco/eco2/change.sv eco/eco2/boundary.txt
 
-$(ECO2_MAP)/mapped.v: $(ECO2_MAP)/change.sv tools/tools.mk
-	$(call spare_map_run,$(ECO2_MAP),$(ECO2_MAP)/change.sv,$(SPARE_MASTERS),eco2_change)
+$(ECO2_MAP)/generated/change.sv $(ECO2_MAP)/generated/boundary.txt &: $(ECO2_MAP)/inputs
+	@mkdir -p $(ECO2_MAP)/generated
+	$(PYTHON) scripts/eco2_terms.py --netlist $(ECO2_START)/finish.v --def $(ECO2_START)/finish.def \
+		--lib $(SLOW_LIBS) --boundary $(ECO2_MAP)/generated/boundary.txt --change $(ECO2_MAP)/generated/change.sv
+
+.PHONY: eco2-change eco2-change-check eco2-map-ci
+eco2-change: $(ECO2_MAP)/generated/change.sv
+	cp $(ECO2_MAP)/generated/change.sv $(ECO2_MAP)/generated/boundary.txt eco/eco2/
+
+eco2-change-check: $(ECO2_MAP)/generated/change.sv
+	@for file in change.sv boundary.txt; do cmp $(ECO2_MAP)/generated/$$file eco/eco2/$$file || exit 1; done
+	@echo "eco/eco2 holds the change that the generator finds on release 2.1's final netlist"
+
+$(ECO2_MAP)/mapped.v: eco/eco2/change.sv tools/tools.mk | $(ECO2_START)/spares.txt
+	@mkdir -p $(ECO2_MAP)
+	$(call spare_map_run,$(ECO2_MAP),eco/eco2/change.sv,$(SPARE_MASTERS),eco2_change)
+	$(PYTHON) scripts/eco2_map.py --mapped $@ --record $(ECO2_START)/spares.txt --kinds-only
+
+# CI maps the committed change onto the spare kinds of the placed derivative
+eco2-map-ci: $(ECO2_MAP)/mapped.v
 
 # each mapped cell on a free spare, by the rule of scripts/eco2_map.py
-$(ECO2_MAP)/patch.txt $(ECO2_MAP)/taken.txt &: $(ECO2_MAP)/mapped.v $(ECO2_MAP)/boundary.txt scripts/eco2_map.py
-	$(PYTHON) scripts/eco2_map.py --mapped $(ECO2_MAP)/mapped.v --boundary $(ECO2_MAP)/boundary.txt \
+$(ECO2_MAP)/patch.txt $(ECO2_MAP)/taken.txt &: $(ECO2_MAP)/mapped.v eco/eco2/boundary.txt scripts/eco2_map.py \
+		| $(ECO2_START)/finish.odb
+	$(PYTHON) scripts/eco2_map.py --mapped $(ECO2_MAP)/mapped.v --boundary eco/eco2/boundary.txt \
 		--record $(ECO2_START)/spares.txt --netlist $(ECO2_START)/finish.v --def $(ECO2_START)/finish.def \
 		--lef $(CELL_LEFS) $(MACRO_LEF) --patch $(ECO2_MAP)/patch.txt --taken $(ECO2_MAP)/taken.txt \
 		| tee $(ECO2_MAP)/choice.txt
@@ -749,6 +770,10 @@ eco2-route: $(ECO2_FLOW)/eco.odb
 eco2-finish: $(ECO2_FLOW)/finish.odb
 eco2-views: $(call view_files,$(ECO2_FLOW),$(ECO2_NAME)) $(ECO2_FLOW)/$(ECO2_NAME).gds $(ECO2_FLOW)/views/report.txt
 
+# the new paths' slacks on the routed database
+$(ECO2_FLOW)/reports/eco2_new_paths_routed.rpt: $(ECO2_FLOW)/finish.odb flow/eco2_paths.tcl $(flow_corners)
+	export $(ECO2_ENV) && $(call pnr_run,flow/eco2_paths.tcl,$(ECO2_FLOW)/logs/eco2_paths.log)
+
 # the taken spares and the changed nets' wires over the layout
 $(ECO2_FLOW)/eco2_spares.png: $(ECO2_FLOW)/finish.def scripts/eco2_picture.py
 	$(PYTHON) scripts/eco2_picture.py --def $< --record $(ECO2_FLOW)/spares.txt --taken $(ECO2_FLOW)/taken.txt \
@@ -765,7 +790,8 @@ eco2-spare-report-bad: $(ECO2_FLOW)/finish.odb
 	@grep 'FAIL taken flop' $(ECO2_FLOW)/reports/spares_wrong_clock.rpt
 	@echo "spare_report refused the taken flop on the wrong clock"
 
-eco2-checks: eco2-cases-check $(ECO2_FLOW)/eco2_spares.png eco2-spare-report-bad
+eco2-checks: eco2-cases-check eco2-change-check $(ECO2_FLOW)/eco2_spares.png eco2-spare-report-bad \
+	$(ECO2_FLOW)/reports/eco2_new_paths_routed.rpt
 
 ECO2_OWN_CHECKS = $(call own_checks,$(ECO2_FLOW),$(ECO2)/src,_eco2,$(FL_FLOW)/floorplan.def,$(ECO2_SETTINGS),$(FL_SPARE_PITCH),$(ECO2_FLOW)/taken.txt,$(FL_FLOW)/reports/finish_summary.rpt)
 

@@ -130,6 +130,8 @@ The views differ from those of release 1.1 as follows (run four-lanes-route-1):
 
 Release 2.1 is the derivative with spare cells in its base, for a later change of the block made in the metal layers alone (:doc:`spec`, Spare cells). Its ports, pins, die, floorplan, constraints and port budgets are release 2.0's. It holds 1,694 spare cells in 121 groups, named ``spare_<group>_<kind>_<n>`` (for example ``spare_17_nand2_0`` or ``spare_64_flop_1``), which its netlist, DEF and GDS carry like any other cell. Their inputs are tied inside the block and their outputs are open, so they add no port and no arc, and the top sees them only as cells of the block. The 242 spare flops are sinks of the block's clock trees and links of its scan chains: chain 0 holds 217 ``fab_clk`` registers, chains 1 to 6 hold 2,060 ``core_clk`` registers each and chain 7 holds 2,058, so a test program of release 2.0 does not fit release 2.1. Release 2.1's views are the files listed above, built from tag ``v2.1``; they replace those of release 2.0, which tag ``v2.0`` still builds into the same folder, and the two sets must not be mixed. A later metal-only change on this base keeps the views' SIZE, pins and base layers and changes only the netlist, the parasitics, the timing views and the metal layers of the GDS.
 
+Release 2.2 is release 2.1 with STATUS bit 9 CHILD_HELD and INFO.REVISION = 1 (:doc:`interface`), made by ECO 2 in the metal layers alone on release 2.1's final layout (runs/eco2.rst). Two spare buffers now drive ``ahb_hrdata[4]`` and ``ahb_hrdata[9]`` in place of the old output buffers, and the output arcs of those two bits change accordingly. Its views replace those of release 2.1 and carry the name ``ffbp_engine_four_lanes_eco2``. SIZE, pins, pin order, constraints and port budgets are unchanged, and so are the base layers, because the change took 21 spare cells where they stood and added, removed, resized and moved no cell. Only the masks of M1 to M4 and the vias V1 to V3 changed: M1 where new vias land on the taken spares' pins, and V1 to V3 and M2 to M4 along the 43 changed nets. The masks from V4 up to M9, the grid and the clock tree are release 2.1's. A test program of release 2.1 shifts through release 2.2 unchanged, because the chains keep their lengths and order, but four spare flops now capture functional data instead of the 0 of their tied input: in chain 0 the 4th and 117th flop from ``scan_in[0]`` (the synchronizer of CHILD_HELD), in chain 1 the 1,251st (the flag) and in chain 4 the 7th (the packer's ``held``). Their expected capture values, and the fault list of the 17 taken gates, must be generated again from release 2.2's netlist.
+
 The derivative needs a wider slot on the chip than release 1.x: a south edge of about 200.4 um instead of 175.4 um, and a height of about 125.3 um instead of 109.6 um. It is placed unrotated, with its ports facing the same neighbours. The memory bridge must order the parent beats for groups of four descriptors, because a group is LANES descriptors (:doc:`interface`, Parent port).
 
 Releases and their files
@@ -165,8 +167,13 @@ The views of releases 1.0 and 1.1 and those of the derivative all define the cel
      - the same files as release 2.0, built from tag ``v2.1``
      - as release 2.0, with ``flow/spares.tcl`` and the spare settings of ``flow/four_lanes.tcl``
      - ``signoff/ffbp_engine_four_lanes.toml``
+   * - four-lane derivative after ECO 2 (release 2.2, tag ``v2.2``)
+     - 200.448 x 125.280
+     - ``build/eco2/flow/views/ffbp_engine_four_lanes_eco2*``, ``build/eco2/flow/ffbp_engine_four_lanes_eco2.gds``
+     - release 2.1's final database, with ``eco/eco2/*``, ``flow/eco2*.tcl`` and ``flow/four_lanes_eco2.tcl``
+     - ``signoff/ffbp_engine_four_lanes_eco2.toml``
 
-The view report of each configuration fails when the abstract's SIZE differs from the die of that configuration's own routed database, and it records both, so a set of views can be matched to its configuration by its report. Releases 1.0 and 1.1 share the file names and the size, and their views are told apart by their folders alone. Releases 2.0 and 2.1 share folder, names and size, and are told apart by the tag they were built from and by the spare cells in the netlist.
+The view report of each configuration fails when the abstract's SIZE differs from the die of that configuration's own routed database, and it records both, so a set of views can be matched to its configuration by its report. Releases 1.0 and 1.1 share the file names and the size, and their views are told apart by their folders alone. Releases 2.0 and 2.1 share folder, names and size, and are told apart by the tag they were built from and by the spare cells in the netlist. Release 2.2 has the size of 2.1 and views of its own name, and INFO reads 0x14 in it against 0x4 in 2.0 and 2.1.
 
 Placement and power
 -------------------

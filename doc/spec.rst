@@ -473,30 +473,30 @@ The RTL, model, case and testbench change is a set of patches in ``eco/eco2``, a
 
 #. ``scripts/eco2_terms.py`` finds the nets of release 2.1's final netlist that already compute the change's input terms: each lane's ``room``, or failing that its two buffer count bits, the sequencer's clear term (core reset or stage start), and the two read selects of STATUS and INFO. A net is a candidate when its simulated value over 512 random register states equals the term or its complement, and it is taken when an exhaustive evaluation over its whole cone, which may reach only the term's registers, agrees, its driver lies within 15 um of the term's registers, and its wires reach no layer above M4, so that it can be routed again without a frozen mask. The read data leaves through the output buffers of ``ahb_hrdata[4]`` and ``ahb_hrdata[9]``, whose outputs the change takes over. The script writes the change as a module over these terms.
 #. Synthesis maps that module onto the spare kinds alone (NAND2x1, NOR2x1, INVx1, AOI22x1, OAI21x1, XOR2x1 and BUFx4f of the L flavour, with DFFHQNx1 standing in for the spare scan flop), keeping each register's polarity.
-#. ``scripts/eco2_map.py`` gives each mapped cell a free spare of its master and, for a flop, of its register's clock from the spare record. Cells are taken in order of their logic distance from the existing nets (breadth first through the change, flops included, ties by name), and each takes the nearest free spare to the centre of the pins already placed on the nets that it connects. A net that then runs more than 40 um from its driver gets the free BUFx4f nearest its driver. A taken flop keeps its clock, its scan enable and its scan link, which also carries its output to the change, so the change adds no clock sink and no chain link.
+#. ``scripts/eco2_map.py`` gives each mapped cell a free spare of its master and, for a flop, of its register's clock from the spare record. Cells are taken in order of their logic distance from the existing nets (breadth first through the change, flops included, ties by name), and each takes the nearest free spare to the centre of the pins already placed on the nets that it connects. A net that then runs more than 40 um from its driver gets the free BUFx4f nearest its driver, and so does each of the two outputs, because every port of the block has a buffer between its pin and any logic. A taken flop keeps its clock, its scan enable and its scan link, which also carries its output to the change, so the change adds no clock sink and no chain link.
 #. ``flow/eco2.tcl`` reads release 2.1's final database, moves the taken spares' inputs from their ties onto the change's nets, sets them ``dont_touch`` and checks that no cell was added, removed, resized or moved. It then times every new path on the frozen database, setup at SS and hold at FF with placement estimates on the changed nets, and stops if a path is under 100 ps of setup or 15 ps of hold, since such a path needs delay from spare cells (an inverter pair or a buffer) before the change is routed. No repair runs.
 #. The changed nets are routed on M2 to M4, with cell pins reached on M1, in a session of their own (``flow/eco2_route.tcl``) that reads every other net as special wiring, which the router leaves as it is. ``scripts/eco2_route_def.py`` writes that input and splices the new wires into release 2.1's DEF, and ``flow/eco2_load.tcl`` reads the result, sets the spares FIRM and their gates ``dont_touch`` again and checks placement and grid. The finish stage, GDS and views follow on this database in ``build/eco2/flow``.
 
-Sign-off's frozen check holds the result to release 2.1's final DEF: base layers, ports, pins, pin order, outline and clock tree unchanged with no exception, and M5 to M9 with the vias V4 to V8 unchanged. Its goals allow no cell added, removed, resized or moved, and at most 50 nets rerouted. That ceiling was set from the change as mapped, before the first sign-off run:
+Sign-off's frozen check holds the result to release 2.1's final DEF: base layers, ports, pins, pin order, outline and clock tree unchanged with no exception, and M5 to M9 with the vias V4 to V8 unchanged. Its goals allow no cell added, removed, resized or moved, and at most 50 nets rerouted. That ceiling was set from the change as first mapped, with 41 changed nets and an allowance of 9, before the first sign-off run. That run found the two outputs driving their ports from logic, and the buffers that the mapping then gave them add two nets, which the ceiling still holds:
 
 .. list-table:: Nets of ECO 2
    :header-rows: 1
 
    * - nets
      - count
-   * - new nets between taken spares and the two output buffers
-     - 15
+   * - new nets between taken spares, the two old output buffers and the two new ones
+     - 17
    * - existing nets that gain a spare input (seven buffer count or room nets, the clear term, two read selects)
      - 10
-   * - port nets ``ahb_hrdata[4]`` and ``ahb_hrdata[9]``, now driven by a spare
+   * - port nets ``ahb_hrdata[4]`` and ``ahb_hrdata[9]``, now driven by a spare buffer
      - 2
    * - scan links of the four taken flops, which gain a functional load
      - 4
    * - tie nets that lose a pin
      - 10
    * - changed nets
-     - 41
+     - 43
    * - allowance for neighbours, which the router holds and so should not move
-     - 9
+     - 7
    * - ceiling
      - 50

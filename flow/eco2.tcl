@@ -159,17 +159,25 @@ set table [open $reports/eco2_new_paths.rpt w]
 puts $table "# endpoint setup_ss_ps hold_ff_ps (placement-estimated wires on the changed nets)"
 set short {}
 set untimed {}
+set crossing {}
 foreach endpoint $endpoints {
   set name [get_full_name $endpoint]
   set setup_paths [find_timing_paths -to $endpoint -path_delay max -scenes func_ss]
   set hold_paths [find_timing_paths -to $endpoint -path_delay min -scenes func_ff]
-  if {![llength $setup_paths] || ![llength $hold_paths]} {
-    # the first synchronizer stage: the clocks are asynchronous, and the crossing check judges it
-    puts $table [format "%-40s %8s %8s" $name untimed untimed]
+  if {![llength $setup_paths]} {
     lappend untimed $name
     continue
   }
   set setup [get_property [lindex $setup_paths 0] slack]
+  if {![llength $hold_paths]} {
+    # the first synchronizer stage: the clocks have no fixed phase, so the crossing has a bound and no hold
+    puts $table [format "%-40s %8.1f %8s" $name $setup crossing]
+    lappend crossing $name
+    if {$setup < $eco2(setup_margin)} {
+      lappend short $name
+    }
+    continue
+  }
   set hold [get_property [lindex $hold_paths 0] slack]
   puts $table [format "%-40s %8.1f %8.1f" $name $setup $hold]
   if {$setup < $eco2(setup_margin) || $hold < $eco2(hold_margin)} {
@@ -182,8 +190,11 @@ foreach endpoint $endpoints {
 }
 close $table
 puts [read_file $reports/eco2_new_paths.rpt]
-if {[llength $untimed] > 1} {
-  fail "more than the synchronizer's first stage is untimed: $untimed"
+if {[llength $untimed]} {
+  fail "new paths without a setup check: $untimed"
+}
+if {[llength $crossing] != 1} {
+  fail "one new path should cross between the clocks, and $crossing do"
 }
 if {[llength $short]} {
   fail "new paths under the margins ($eco2(setup_margin) ps setup, $eco2(hold_margin) ps hold): $short"

@@ -53,6 +53,12 @@ step four-lanes-scan make four-lanes-scan-check THREADS="$threads"
 step four-lanes-signoff-early make four-lanes-signoff-early THREADS="$threads"
 step four-lanes-equivalence make four-lanes-equiv THREADS="$threads"
 
+# ECO 2 on the derivative: its patched copy, and its change mapped onto the placed derivative's spare kinds
+step eco2-model make eco2-model
+step eco2-cases make eco2-cases-check
+step eco2-signoff-function make signoff-function-eco2-ci THREADS="$threads"
+step eco2-map make eco2-map-ci THREADS="$threads"
+
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -61,20 +61,31 @@ def manhattan(first, second):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--mapped", required=True, help="the change, mapped onto the spare cells' masters")
-    parser.add_argument("--boundary", required=True, help="ports of the change and their existing nets")
+    parser.add_argument("--boundary", help="ports of the change and their existing nets")
     parser.add_argument("--record", required=True, help="the spare cells' record")
-    parser.add_argument("--netlist", required=True, help="final netlist of the frozen release")
-    parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the frozen release")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--patch", required=True, help="connections, written")
-    parser.add_argument("--taken", required=True, help="record of the taken spares, written")
+    parser.add_argument("--netlist", help="final netlist of the frozen release")
+    parser.add_argument("--def", dest="def_path", help="final DEF of the frozen release")
+    parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--patch", help="connections, written")
+    parser.add_argument("--taken", help="record of the taken spares, written")
+    parser.add_argument("--kinds-only", action="store_true", help="only check that every cell is of a spare kind")
     args = parser.parse_args()
 
-    directions = read_lef_pins(args.lef)
     ports, cells = read_mapped(args.mapped)
-    _, frozen = read_netlist(args.netlist)
-    boundary = read_boundary(args.boundary)
     spares = read_record(args.record)
+    kinds = {entry["master"] for entry in spares.values()}
+    foreign = sorted({master for master, _ in cells.values() if FLOP_STAND_IN.get(master, master) not in kinds})
+    if foreign or not cells:
+        sys.exit(f"the mapped change has {len(cells)} cells, and cells of no spare kind: {foreign}")
+    print(f"{len(cells)} cells of the change, all of spare kinds")
+    if args.kinds_only:
+        return
+    if not all((args.boundary, args.netlist, args.def_path, args.lef, args.patch, args.taken)):
+        parser.error("the choice of spares needs --boundary, --netlist, --def, --lef, --patch and --taken")
+
+    directions = read_lef_pins(args.lef)
+    frozen_ports, frozen = read_netlist(args.netlist)
+    boundary = read_boundary(args.boundary)
     locations = read_def_locations(args.def_path)
     missing = sorted(port for port in ports if port not in boundary and port not in ("core_clk", "fab_clk"))
     if missing:
@@ -181,12 +192,15 @@ def main():
         if net in boundary and "/" not in boundary[net]:
             sinks.extend(locations[owner][:2] for owner in net_pins.get(boundary[net], []) if owner in locations)
         reach = max((manhattan(place[driver], sink) for sink in sinks), default=0)
-        if reach > BUFFER_REACH_UM:
+        # a port keeps a buffer between its pin and any logic, as every port of the block has
+        port = net in boundary and boundary[net] in frozen_ports
+        if reach > BUFFER_REACH_UM or port:
             free = [spare for spare, entry in spares.items() if entry["kind"] == "buf" and spare not in taken.values()
                     and spare not in buffers.values()]
             choice = min(free, key=lambda spare: (manhattan(locations[spare], place[driver]), spare))
             buffers[net] = choice
-            lines.append(f"# net {net} reaches {reach:.1f} um from {taken[driver]}: buffered by {choice} "
+            reason = f"drives port {boundary[net]}" if port else f"reaches {reach:.1f} um"
+            lines.append(f"# net {net} {reason} from {taken[driver]}: buffered by {choice} "
                          f"({manhattan(locations[choice], place[driver]):.1f} um from the driver)")
 
     # a taken flop keeps driving its scan link, which also carries its output to the change
@@ -197,11 +211,11 @@ def main():
         existing = spare_pins[taken[driver]].get(pin)
         if existing:
             driver_net[net] = existing
+        elif net in buffers:
+            driver_net[net] = f"{PREFIX}{net.strip('_')}_driver"
         else:
-            driver_net[net] = net_of(net) + ("_driver" if net in buffers else "")
+            driver_net[net] = net_of(net)
     reader_net = {net: (net_of(net) if net in buffers else driver_net[net]) for net in drivers}
-    if any(net in buffers and net in boundary for net in drivers):
-        sys.exit("an output of the change needs a buffer")
 
     # connections: new nets, spare inputs off their ties, outputs on the change's nets
     patch = list(lines)

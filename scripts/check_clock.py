@@ -16,7 +16,7 @@ def read_summary(path):
     with open(path) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) >= 2:
+            if len(fields) >= 2 and not fields[0].startswith("#"):
                 figures[fields[0]] = [float(value) for value in fields[1:]]
     return figures
 

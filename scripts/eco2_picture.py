@@ -23,7 +23,7 @@ def read_wires(path, names):
         routing = entry.partition("+ ROUTED")[2]
         for statement in re.split(r"\bNEW\b", routing):
             words = statement.split()
-            if not words:
+            if not words or "RECT" in words:
                 continue
             points = []
             x = y = None

@@ -794,7 +794,7 @@ eco2-spare-report-bad: $(ECO2_FLOW)/finish.odb
 	@echo "spare_report refused the taken flop on the wrong clock"
 
 eco2-checks: eco2-cases-check eco2-change-check $(ECO2_FLOW)/eco2_spares.png eco2-spare-report-bad \
-	$(ECO2_FLOW)/reports/eco2_new_paths_routed.rpt
+	$(ECO2_FLOW)/reports/eco2_new_paths_routed.rpt $(ECO2)/synth/synth.v
 
 ECO2_OWN_CHECKS = $(call own_checks,$(ECO2_FLOW),$(ECO2)/src,_eco2,$(FL_FLOW)/floorplan.def,$(ECO2_SETTINGS),$(FL_SPARE_PITCH),$(ECO2_FLOW)/taken.txt,$(FL_FLOW)/reports/finish_summary.rpt)
 

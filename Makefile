@@ -744,6 +744,8 @@ $(ECO2_FLOW)/inputs/eco: FORCE | $(ECO2_MAP)/patch.txt
 $(ECO2_FLOW)/eco.odb: $(ECO2_FLOW)/inputs/eco
 	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports
 	cp $(ECO2_START)/slice_sites.txt $(ECO2_START)/spares.txt $(ECO2_MAP)/taken.txt $(ECO2_FLOW)/
+	# the chains are release 2.1's, and the scan shift check holds the ECO's netlist to their report
+	cp $(ECO2_START)/reports/scan_chains.rpt $(ECO2_FLOW)/reports/
 	export $(ECO2_ENV) ECO_START=$(ECO2_START)/finish.odb ECO_PATCH=$(ECO2_MAP)/patch.txt && \
 		$(call pnr_run,flow/eco2.tcl,$(ECO2_FLOW)/logs/eco2.log)
 	$(PYTHON) scripts/eco2_route_def.py hold --def $(ECO2_FLOW)/eco2_connected.def --nets $(ECO2_FLOW)/eco2_nets.txt \

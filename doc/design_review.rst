@@ -166,7 +166,7 @@ The plan of the four-lane derivative, release 1.1's function at LANES = 4 on an 
 Spare cells
 -----------
 
-The plan for spare cells in the derivative's base (release 2.1) and for a later metal-only change on it (ECO 2, release 2.2) was read in the same way, for faults in operation, at limits and mode changes, and against the budgets (:doc:`spec`, Spare cells). Five faults were shown. S2 and S3 concern ECO 2 and stay open until release 2.2, whose frozen check covers them.
+The plan for spare cells in the derivative's base (release 2.1) and for a later metal-only change on it (ECO 2, release 2.2) was read in the same way, for faults in operation, at limits and mode changes, and against the budgets (:doc:`spec`, Spare cells). Five faults were shown. S2 and S3 concern ECO 2, and its frozen check closed them (run eco2).
 
 .. list-table::
    :header-rows: 1
@@ -186,12 +186,12 @@ The plan for spare cells in the derivative's base (release 2.1) and for a later 
      - ECO 2 takes a spare NAND2, clears its ``dont_touch`` to connect it, and a timing repair upsizes it. A frozen table that keeps ``base_layers`` but lists taken spares as exceptions passes the new master, and release 2.2 is called metal-only on a base that differs from 2.1's.
      - serious
      - A taken spare keeps its master and place, so ``base_layers`` is kept with no exception. ECO 2 runs no resizing or buffering repair, closes slew and timing with spare buffers, sets ``dont_touch`` and the lock again on the spares it takes, and has goals of no cell added, removed, resized or moved.
-     - ECO 2's frozen check and goals (release 2.2; open until then)
+     - ECO 2's frozen check and goals in run eco2: base layers unchanged with no exception, and no cell added, removed, resized or moved
    * - S3
      - ECO 2 connects a new flop in lane 2 to the sequencer in the west strip. The incremental global and detailed route, as ECO 1 used it, also moves neighbouring wires and the ``core_clk`` trunk on M5 and M6, whatever FIXED or ``dont_touch`` say, so the clock latency moves under the block's setup margin and the upper masks change. The net must also cross the stacks on M6.
      - serious
      - ECO 2 routes only the changed nets with every other net held, keeps the clock tree in its frozen table, and names the layers above those that the change needs as frozen layers.
-     - ECO 2's frozen check of the clock tree and of the frozen layers (release 2.2; open until then)
+     - ECO 2's frozen check in run eco2: clock tree and M5 to M9 with V4 to V8 unchanged, the 43 changed nets routed on M2 to M4 with every other net held
    * - S4
      - Detailed placement runs again after the clock tree, after hold repair and after the repair on the global routes. The legalizer moves and flips any cell that is only placed, and ``dont_touch`` binds the resizer alone, so spares among the inserted hold buffers shift by a few sites and a check of unmoved spares fails on the routed DEF.
      - serious

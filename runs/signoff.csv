@@ -47,3 +47,19 @@ ffbp_engine_four_lanes,setup_slack_ns,0.039328
 ffbp_engine_four_lanes,synth_cells,74273
 ffbp_engine_four_lanes,timed_endpoints,59508
 ffbp_engine_four_lanes,wire_length_um,503243
+ffbp_engine_four_lanes_eco2,bench_child_per_kcycle,1998
+ffbp_engine_four_lanes_eco2,bench_lanes,4
+ffbp_engine_four_lanes_eco2,cell_area_um2,12534.1
+ffbp_engine_four_lanes_eco2,child_per_lane_kcycle,499.5
+ffbp_engine_four_lanes_eco2,core_area_um2,24239.9
+ffbp_engine_four_lanes_eco2,die_area_um2,25112.1
+ffbp_engine_four_lanes_eco2,excepted_endpoints,596
+ffbp_engine_four_lanes_eco2,exceptions,12
+ffbp_engine_four_lanes_eco2,hold_slack_ns,0.013775
+ffbp_engine_four_lanes_eco2,max_delays_ns,11
+ffbp_engine_four_lanes_eco2,period_ns,1
+ffbp_engine_four_lanes_eco2,power_mw,113.211
+ffbp_engine_four_lanes_eco2,setup_slack_ns,0.039268
+ffbp_engine_four_lanes_eco2,synth_cells,74024
+ffbp_engine_four_lanes_eco2,timed_endpoints,59516
+ffbp_engine_four_lanes_eco2,wire_length_um,503616

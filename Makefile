@@ -690,9 +690,12 @@ ECO2_START := $(FL_FLOW)
 ECO2_MAP := $(ECO2)/map
 SPARE_MASTERS = $(shell awk '!/^\#/ { print $$2 }' $(ECO2_START)/spares.txt | sort -u)
 
-# release 2.1's final database comes from the derivative's flow
+# release 2.1's final database comes from the derivative's flow; inside that flow's own make, where
+# BUILD is its folder, the stage rules make these files
+ifneq ($(BUILD),$(FL_FLOW))
 $(ECO2_START)/finish.odb $(ECO2_START)/spares.txt:
 	$(MAKE) --no-print-directory four-lanes-finish
+endif
 
 $(ECO2_MAP)/inputs: FORCE | $(ECO2_START)/finish.odb
 	$(call stamp,md5sum $(ECO2_START)/finish.v $(ECO2_START)/finish.def $(ECO2_START)/spares.txt scripts/eco2_terms.py \

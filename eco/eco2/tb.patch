@@ -19,7 +19,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    typedef enum int {DSC_ALWAYS, DSC_RANDOM, DSC_SPACED} descriptor_mode_t;
    typedef enum int {CHD_HIGH, CHD_RANDOM, CHD_ALTERNATE, CHD_BURST, CHD_HELD, CHD_AFTER_VALID,
 -                    CHD_STRETCH} child_mode_t;
-+                    CHD_STRETCH, CHD_SHORT, CHD_PAUSE} child_mode_t;
++                    CHD_STRETCH, CHD_SHORT, CHD_PAUSE, CHD_PAUSE_OTHER} child_mode_t;
    typedef enum int {STAGE_FINISH, STAGE_ABORT, STAGE_RESTART, STAGE_HELD} stage_kind_t;
  
    logic core_clk = 1'b0;
@@ -43,7 +43,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      if (error_count == 0)
        $display("BENCH PASS");
      else
-@@ -391,6 +405,38 @@
+@@ -391,6 +405,47 @@
    bit child_held_valid = 1'b0;
    logic [144:0] child_held = '0;
  
@@ -79,19 +79,29 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
 +  bit sink_pause_done = 1'b0;
 +  int sink_pause_left = 0;
 +
++  // Pops by lane, descriptor i going to lane i mod LANES, for a pause in
++  // which a lane other than lane 0 fills its buffer while lane 0 waits.
++  int other_descriptor = -1;
++  longint other_pop_cycle = 0;
++  int other_beats_left = 0;
++  bit sink_reopened = 1'b0;
++  longint sink_reopen_cycle = 0;
++  bit lane0_after_reopen = 1'b0;
++
    // core drivers
  
    function automatic void arm_now();
-@@ -425,6 +471,8 @@
+@@ -425,6 +480,9 @@
      child_expect_on = 1'b1;
      stage_status = case_status;
      saturation_seen = 1'b0;
 +    sink_pause_done = 1'b0;
 +    sink_pause_left = 0;
++    clear_lane_pops();
      withdraw_ok = case_status[STALL_ERROR];
  
      // a real source finishes the transfer it has started, so with
-@@ -542,6 +590,31 @@
+@@ -542,6 +600,54 @@
            child_burst = child_burst - 1;
          end
        end
@@ -120,10 +130,33 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
 +        if (sink_pause_left > 0)
 +          sink_pause_left = sink_pause_left - 1;
 +      end
++      CHD_PAUSE_OTHER: begin
++        // Low for 48 cycles once the last beam of the second group, on lane
++        // LANES - 1, has popped a beat with three of its beam still to come.
++        // In case partial3 the other lanes then wait for their next windows
++        // in mid-beam, while that lane, with no beam in the last group, runs
++        // on and fills its buffer. If lane 0 pops nothing in the 2 LANES
++        // cycles after the port opens, its buffer was empty throughout the
++        // pause, and with the port high before and after it, lane 0 never
++        // filled its buffer in the stage.
++        if (!sink_pause_done && check_children && other_descriptor == 2 * lanes - 1
++            && other_pop_cycle == core_cycle - 1 && other_beats_left == 3) begin
++          sink_pause_done = 1'b1;
++          sink_pause_left = 48;
++        end
++        chd_ready = sink_pause_left == 0;
++        if (sink_pause_left > 0) begin
++          sink_pause_left = sink_pause_left - 1;
++          if (sink_pause_left == 0) begin
++            sink_reopened = 1'b1;
++            sink_reopen_cycle = core_cycle;
++          end
++        end
++      end
        default: ;
      endcase
      if (child_blocked)
-@@ -735,6 +808,115 @@
+@@ -735,6 +841,138 @@
      end
    endfunction
  
@@ -164,6 +197,27 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
 +    hold_proven_time = when;
 +    hold_reason = reason;
 +    $display("case %s: %s held a lane by %0.1f ns", case_name, reason, when);
++  endfunction
++
++  function automatic void clear_lane_pops();
++    other_descriptor = -1;
++    other_pop_cycle = 0;
++    other_beats_left = 0;
++    sink_reopened = 1'b0;
++    sink_reopen_cycle = 0;
++    lane0_after_reopen = 1'b0;
++  endfunction
++
++  // a pop of descriptor d, whose beat is on the pins and not yet counted
++  function automatic void note_lane_pop(int d);
++    if (d % lanes == 0) begin
++      if (sink_reopened && core_cycle - 1 <= sink_reopen_cycle + 2 * lanes)
++        lane0_after_reopen = 1'b1;
++    end else begin
++      other_descriptor = d;
++      other_pop_cycle = core_cycle - 1;
++      other_beats_left = beats_per_beam - child_next[d] - 1;
++    end
 +  endfunction
 +
 +  // descriptor of the beat on the pins, -1 if unknown
@@ -209,6 +263,8 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
 +    // finished ceil((M - 2) / 8) meanwhile
 +    if (popped) begin
 +      d = descriptor_on_pins();
++      if (d >= 0)
++        note_lane_pop(d);
 +      if (d >= 0) begin
 +        beam_pops[d][beam_pop_count[d] % 8] = core_cycle - 1;
 +        beam_pop_count[d] = beam_pop_count[d] + 1;
@@ -239,7 +295,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    always @(posedge core_clk) begin
      bit first_low;
      core_cycle = core_cycle + 1;
-@@ -745,6 +927,7 @@
+@@ -745,6 +983,7 @@
      descriptor_taken = dsc_valid && dsc_ready === 1'b1;
      child_taken = chd_valid === 1'b1 && chd_ready;
      child_valid_seen = chd_valid === 1'b1;
@@ -247,7 +303,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      if (core_checks_on)
        check_core_edge(first_low);
      child_held_valid = chd_valid === 1'b1 && !child_taken;
-@@ -799,6 +982,8 @@
+@@ -799,6 +1038,8 @@
    bit transfer_resp [0:MAX_TRANSFERS-1];
    int transfer_waits [0:MAX_TRANSFERS-1];
    logic [31:0] transfer_rdata [0:MAX_TRANSFERS-1];
@@ -256,7 +312,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
    task automatic fab_tick();
      @(posedge fab_clk);
-@@ -818,6 +1003,7 @@
+@@ -818,6 +1059,7 @@
  
    function automatic void ahb_clear();
      transfer_count = 0;
@@ -264,7 +320,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    endfunction
  
    function automatic void ahb_add(bit sel, logic [1:0] trans, bit write, logic [11:0] address,
-@@ -885,8 +1071,32 @@
+@@ -885,8 +1127,32 @@
      endcase
    endfunction
  
@@ -297,7 +353,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      label = $sformatf("%s %s (trans %b size %b)", transfer_write[index] ? "write of" : "read of",
                        register_label(transfer_address[index]), transfer_trans[index], transfer_size[index]);
      if (transfer_expect[index] == RESP_OKAY && (transfer_resp[index] || transfer_waits[index] != 0))
-@@ -895,8 +1105,16 @@
+@@ -895,8 +1161,16 @@
      if (transfer_expect[index] == RESP_ERROR && (!transfer_resp[index] || transfer_waits[index] != 1))
        fail($sformatf("%s: %s after %0d wait states, expected a two-cycle ERROR", label,
                       transfer_resp[index] ? "ERROR" : "OKAY", transfer_waits[index]));
@@ -316,7 +372,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    endfunction
  
    // Runs the transfer list with each address phase in the data phase of the
-@@ -919,6 +1137,7 @@
+@@ -919,6 +1193,7 @@
          if (data_index >= 0) begin
            transfer_resp[data_index] = resp_sample;
            transfer_rdata[data_index] = rdata_sample;
@@ -324,7 +380,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
          end
          data_index = -1;
          if (address_index < transfer_count) begin
-@@ -976,6 +1195,18 @@
+@@ -976,6 +1251,18 @@
      ahb_go();
    endtask
  
@@ -343,7 +399,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    // stage control
  
    longint settle_until = 0;
-@@ -1022,6 +1253,7 @@
+@@ -1022,6 +1309,7 @@
    // write: the rising edge needs its synchronizer and a few core cycles, and
    // the flags then take up to 4 fab_clk cycles back.
    task automatic enable_stage();
@@ -351,7 +407,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_write(REG_CTRL, 32'h1);
      if (!case_status[CONFIG_ERROR])
        ports_may_open = 1'b1;
-@@ -1094,6 +1326,7 @@
+@@ -1094,6 +1382,7 @@
        ahb_read(REG_STATUS, status);
        if (fab_cycle >= settle_until) begin
          check_running_saturation(status);
@@ -359,7 +415,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
          if (!status[BUSY] && (status[DONE] || status[CONFIG_ERROR] || status[STALL_ERROR]))
            break;
          if (!status[BUSY] && !idle_reported) begin
-@@ -1129,8 +1362,10 @@
+@@ -1129,8 +1418,10 @@
        saturation_so_far("at the stall", 1'b0, saturated);
        expected[SATURATED] = saturated;
      end
@@ -372,7 +428,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      stage_status[SATURATED] = expected[SATURATED];
      ended_status = expected;
  
-@@ -1166,12 +1401,18 @@
+@@ -1166,12 +1457,18 @@
      $display("case %s done at %0.1f ns: STATUS %h, %0d child beats", case_name, $realtime, status, child_count);
    endtask
  
@@ -395,7 +451,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      if (child_count >= case_child_beats)
        fail("the stage ended before the abort");
      withdraw_ok = 1'b1;
-@@ -1185,7 +1426,8 @@
+@@ -1185,7 +1482,8 @@
      join_none
      fab_wait(10);
      saturation_so_far("after the abort", 1'b0, saturated);
@@ -405,7 +461,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      stage_status = {saturated, 7'b0};
      ended_status = stage_status;
      core_wait(100);
-@@ -1207,6 +1449,7 @@
+@@ -1207,6 +1505,7 @@
      ahb_add_write(REG_CTRL, 32'h1);
      ahb_go();
      #3.3;
@@ -413,7 +469,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      $display("case %s restarted at %0.1f ns after %0d descriptors", case_name, $realtime, descriptor_sent);
      ports_may_open = 1'b0;
      child_expect_on = 1'b0;
-@@ -1286,6 +1529,8 @@
+@@ -1286,6 +1585,8 @@
      descriptor_percent = percent;
      child_percent = percent;
      vary_rates = vary;
@@ -422,7 +478,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    endfunction
  
    // stage plans
-@@ -1300,6 +1545,7 @@
+@@ -1300,6 +1601,7 @@
    stage_kind_t plan_kind [0:15];
    int plan_value [0:15];
    int plan_pause [0:15];
@@ -430,7 +486,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
    function automatic void plan(string name, parent_mode_t parent, descriptor_mode_t descriptor,
                                 child_mode_t child, int percent, bit vary);
-@@ -1312,6 +1558,7 @@
+@@ -1312,6 +1614,7 @@
      plan_kind[plan_length] = STAGE_FINISH;
      plan_value[plan_length] = 0;
      plan_pause[plan_length] = 0;
@@ -438,18 +494,23 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      plan_length = plan_length + 1;
    endfunction
  
-@@ -1324,6 +1571,18 @@
+@@ -1324,6 +1627,23 @@
      plan_pause[plan_length - 1] = cycles;
    endfunction
  
-+  // the hold record that the stage is written to give
++  // the hold record that the stage is written to give: 0 no hold, 1 a hold,
++  // 2 a hold with lane 0 never full
 +  function automatic void plan_record(int held);
 +    plan_held[plan_length - 1] = held;
 +  endfunction
 +
 +  function automatic void check_plan_record(int held);
-+    if (held == 1 && !hold_proven)
++    if (held >= 1 && !hold_proven)
 +      fail($sformatf("case %s: the child port proved no lane hold, so the test is not exercised", case_name));
++    if (held == 2 && !sink_reopened)
++      fail($sformatf("case %s: the child port did not pause while lane 0 waited, so the test is not exercised", case_name));
++    if (held == 2 && lane0_after_reopen)
++      fail($sformatf("case %s: lane 0 had a beat when the child port opened, so the test is not exercised", case_name));
 +    if (held == 0 && hold_possible)
 +      fail($sformatf("case %s: the child port refused %0d of 8 beats, so the test is not exercised", case_name, refused_most));
 +  endfunction
@@ -457,7 +518,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    function automatic void plan_test(string name);
      case (name)
        "workload": begin
-@@ -1421,6 +1680,22 @@
+@@ -1421,6 +1741,24 @@
          plan("refused", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
          check_kept_on = 1'b1;
        end
@@ -468,6 +529,8 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
 +        plan_record(0);
 +        plan("partial1", PAR_ALWAYS, DSC_ALWAYS, CHD_PAUSE, 100, 1'b0);
 +        plan_record(1);
++        plan("partial3", PAR_ALWAYS, DSC_ALWAYS, CHD_PAUSE_OTHER, 100, 1'b0);
++        plan_record(2);
 +        plan("refused", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
 +        plan_record(0);
 +        plan("partial1", PAR_ALWAYS, DSC_ALWAYS, CHD_PAUSE, 100, 1'b0);
@@ -480,7 +543,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
        default: ;
      endcase
    endfunction
-@@ -1592,13 +1867,14 @@
+@@ -1592,13 +1930,14 @@
      ahb_add_read(REG_D_A, 32'h0);
      ahb_add_read(REG_D_B, 32'h0);
      ahb_add_read(REG_SCALE, 32'h0);
@@ -497,7 +560,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      core_wait(200);
      if (descriptor_sent != 0 || parent_sent != 0)
        fail("a transfer was taken after fab reset before ENABLE was written");
-@@ -1664,15 +1940,16 @@
+@@ -1664,15 +2003,16 @@
      start_case("basic");
    endtask
  
@@ -520,7 +583,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    endtask
  
    // Flushes both ports after a stage that ended with its sources still
-@@ -1733,6 +2010,7 @@
+@@ -1733,6 +2073,7 @@
        descriptor_sent = 0;
        parent_sent = 0;
        flush_expect_ready = 1'b0;
@@ -528,7 +591,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
        ahb_write(REG_CTRL, 32'h1);
        ports_may_open = 1'b1;
        group_gate = 1'b1;
-@@ -1758,8 +2036,11 @@
+@@ -1758,8 +2099,11 @@
      if (!parent_closed || !descriptor_closed)
        fail($sformatf("STATUS %h: FLUSHING reads 0 before the flush closed the ports (par_ready %s, dsc_ready %s)",
                       status, parent_closed ? "closed" : "open", descriptor_closed ? "closed" : "open"));
@@ -542,7 +605,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
      // new stage
      if (one_write) begin
-@@ -1777,6 +2058,7 @@
+@@ -1777,6 +2121,7 @@
      if ((status[7:0] & kept & ~case_status & 8'b1011_1110) != 0)
        fail($sformatf("STATUS %h after the new stage took its first descriptor, flags %b of the ended stage are still set",
                       status, kept));
@@ -550,7 +613,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      flush_closing = 1'b0;
    endtask
  
-@@ -1826,7 +2108,8 @@
+@@ -1826,7 +2171,8 @@
        // an abort keeps SATURATED, and a core reset clears it
        if (variant == "enable")
          saturation_so_far("after the abort", 1'b0, saturated);
@@ -560,7 +623,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
        withdraw_ok = 1'b0;
      end
      $display("%s abort at %0.1f ns after %0d child beats, holding parent beat %0d (valid %b) and descriptor %0d (valid %b)",
-@@ -1885,6 +2168,7 @@
+@@ -1885,6 +2231,7 @@
    // at the first core_clk edge after the write returns, which is early by
    // up to a cycle and never late.
    task automatic enable_seen(input logic [31:0] ctrl, input string when);
@@ -568,7 +631,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_write(REG_CTRL, ctrl);
      settle_until = fab_cycle + 10;
      fork
-@@ -1988,6 +2272,7 @@
+@@ -1988,6 +2335,7 @@
      // The child port has been held since the start, so SATURATED is read from
      // STATUS and must keep that value through the flush.
      saturation_so_far("after the abort with the child port held", 1'b1, saturated);
@@ -576,7 +639,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
      // 2 -> 1 inside the flush, then the new stage
      flush_ports(1'b1, held_descriptor, {saturated, 7'b0}, 1'b1);
-@@ -2016,7 +2301,7 @@
+@@ -2016,7 +2364,7 @@
      ahb_clear();
      for (int a = 0; a < 9; a++)
        ahb_add_read(12'(4 * a), 32'h0);
@@ -585,7 +648,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_go();
  
      // each stage register, read in the data phase of its write
-@@ -2058,7 +2343,7 @@
+@@ -2058,7 +2406,7 @@
      ahb_add_write(REG_INFO, 32'hFFFF_FFFF);
      ahb_add_read(REG_STATUS, 32'h0);
      ahb_add_read(REG_BEAMS_DONE, 32'h0);
@@ -594,7 +657,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_go();
  
      // IDLE, BUSY and unselected transfers have no effect
-@@ -2139,11 +2424,11 @@
+@@ -2139,11 +2487,11 @@
    // flags kept until ENABLE rises again
    task automatic check_kept();
      fab_wait(20);
@@ -608,7 +671,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_add_read(REG_CTRL, 32'h0);
      ahb_go();
    endtask
-@@ -2154,7 +2439,7 @@
+@@ -2154,7 +2502,7 @@
      start_case("clipall");
      wait (saturation_seen);
      fab_wait(7);
@@ -617,7 +680,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      if (child_count >= case_child_beats)
        fail("the clipall stage ended before the reset");
    endtask
-@@ -2216,15 +2501,17 @@
+@@ -2216,15 +2564,17 @@
    endtask
  
    // Reads STATUS in every address phase across a register reset held for
@@ -640,7 +703,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      fab_tick();
      if (aborts)
        withdraw_ok = 1'b1;
-@@ -2253,12 +2540,13 @@
+@@ -2253,12 +2603,13 @@
      $display("fab reset at %0.1f ns after %0d child beats", $realtime, child_count);
      set_deadline(2000.0, "fab reset");
      status_across_fab_reset(10, 32'h1 << SATURATED, 1'b1);
@@ -655,7 +718,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
      // the next stage clears it
      load_case("noclip");
-@@ -2276,13 +2564,127 @@
+@@ -2276,13 +2627,127 @@
      ahb_clear();
      ahb_add_read(REG_CTRL, 32'h0);
      ahb_add_read(REG_R0, 32'h0);
@@ -784,18 +847,19 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    // state between tests
  
    // Puts the drivers, monitors and stage state back as they are at time 0,
-@@ -2347,6 +2749,10 @@
+@@ -2347,6 +2812,11 @@
      ended_status = '0;
      check_kept_on = 1'b0;
  
 +    clear_hold_record();
 +    sink_pause_done = 1'b0;
 +    sink_pause_left = 0;
++    clear_lane_pops();
 +
      first_beam_parent = 0;
      child_count = 0;
      beams_completed = 0;
-@@ -2364,16 +2770,19 @@
+@@ -2364,16 +2834,19 @@
    task automatic run_test(input string name);
      logic [31:0] info;
      int errors_before;
@@ -817,7 +881,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
      plan_test(test_name);
      if (plan_length > 0) begin
-@@ -2386,7 +2795,7 @@
+@@ -2386,7 +2859,7 @@
          hold_pause = 0;
          case (plan_kind[i])
            STAGE_ABORT:
@@ -826,7 +890,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
            STAGE_RESTART: begin
              restart_stage(plan_value[i]);
              finish_stage();
-@@ -2398,6 +2807,8 @@
+@@ -2398,6 +2871,8 @@
            default:
              finish_stage();
          endcase
@@ -835,7 +899,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
          if (check_kept_on)
            check_kept();
        end
-@@ -2415,6 +2826,12 @@
+@@ -2415,6 +2890,12 @@
        flush_first_case = "clipall";
        flush_next_case = "noclip";
        test_flush("enable");
@@ -848,7 +912,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      end else if (test_name == "saturation_core_reset") begin
        test_saturation_core_reset();
      end else if (test_name == "saturation_fab_reset") begin
-@@ -2435,7 +2852,8 @@
+@@ -2435,7 +2916,8 @@
      end
  
      core_wait(20);

@@ -43,7 +43,15 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      if (error_count == 0)
        $display("BENCH PASS");
      else
-@@ -391,6 +405,47 @@
+@@ -383,6 +397,7 @@
+   string flush_next_case = "basic";
+ 
+   int child_next [0:MAX_BEAMS-1];
++  realtime beam_end_time [0:MAX_BEAMS-1];
+   int first_beam_parent = 0;
+   int child_count = 0;
+   int beams_completed = 0;
+@@ -391,6 +406,47 @@
    bit child_held_valid = 1'b0;
    logic [144:0] child_held = '0;
  
@@ -91,7 +99,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    // core drivers
  
    function automatic void arm_now();
-@@ -425,6 +480,9 @@
+@@ -425,6 +481,9 @@
      child_expect_on = 1'b1;
      stage_status = case_status;
      saturation_seen = 1'b0;
@@ -101,7 +109,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      withdraw_ok = case_status[STALL_ERROR];
  
      // a real source finishes the transfer it has started, so with
-@@ -542,6 +600,54 @@
+@@ -542,6 +601,54 @@
            child_burst = child_burst - 1;
          end
        end
@@ -156,7 +164,19 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
        default: ;
      endcase
      if (child_blocked)
-@@ -735,6 +841,138 @@
+@@ -620,8 +727,10 @@
+       saturation_seen_time = $realtime;
+     end
+     child_next[found] = child_next[found] + 1;
+-    if (child_next[found] == beats_per_beam)
++    if (child_next[found] == beats_per_beam) begin
++      beam_end_time[beams_completed] = $realtime;
+       beams_completed = beams_completed + 1;
++    end
+     if (found == 0 && child_next[0] == beats_per_beam)
+       first_beam_parent = parent_sent;
+     if (child_count == 0)
+@@ -735,6 +844,138 @@
      end
    endfunction
  
@@ -295,7 +315,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    always @(posedge core_clk) begin
      bit first_low;
      core_cycle = core_cycle + 1;
-@@ -745,6 +983,7 @@
+@@ -745,6 +986,7 @@
      descriptor_taken = dsc_valid && dsc_ready === 1'b1;
      child_taken = chd_valid === 1'b1 && chd_ready;
      child_valid_seen = chd_valid === 1'b1;
@@ -303,7 +323,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      if (core_checks_on)
        check_core_edge(first_low);
      child_held_valid = chd_valid === 1'b1 && !child_taken;
-@@ -799,6 +1038,8 @@
+@@ -799,6 +1041,8 @@
    bit transfer_resp [0:MAX_TRANSFERS-1];
    int transfer_waits [0:MAX_TRANSFERS-1];
    logic [31:0] transfer_rdata [0:MAX_TRANSFERS-1];
@@ -312,7 +332,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
    task automatic fab_tick();
      @(posedge fab_clk);
-@@ -818,6 +1059,7 @@
+@@ -818,6 +1062,7 @@
  
    function automatic void ahb_clear();
      transfer_count = 0;
@@ -320,7 +340,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    endfunction
  
    function automatic void ahb_add(bit sel, logic [1:0] trans, bit write, logic [11:0] address,
-@@ -885,8 +1127,32 @@
+@@ -885,8 +1130,32 @@
      endcase
    endfunction
  
@@ -353,7 +373,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      label = $sformatf("%s %s (trans %b size %b)", transfer_write[index] ? "write of" : "read of",
                        register_label(transfer_address[index]), transfer_trans[index], transfer_size[index]);
      if (transfer_expect[index] == RESP_OKAY && (transfer_resp[index] || transfer_waits[index] != 0))
-@@ -895,8 +1161,16 @@
+@@ -895,8 +1164,16 @@
      if (transfer_expect[index] == RESP_ERROR && (!transfer_resp[index] || transfer_waits[index] != 1))
        fail($sformatf("%s: %s after %0d wait states, expected a two-cycle ERROR", label,
                       transfer_resp[index] ? "ERROR" : "OKAY", transfer_waits[index]));
@@ -372,7 +392,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    endfunction
  
    // Runs the transfer list with each address phase in the data phase of the
-@@ -919,6 +1193,7 @@
+@@ -919,6 +1196,7 @@
          if (data_index >= 0) begin
            transfer_resp[data_index] = resp_sample;
            transfer_rdata[data_index] = rdata_sample;
@@ -380,7 +400,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
          end
          data_index = -1;
          if (address_index < transfer_count) begin
-@@ -976,6 +1251,18 @@
+@@ -976,6 +1254,18 @@
      ahb_go();
    endtask
  
@@ -399,7 +419,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    // stage control
  
    longint settle_until = 0;
-@@ -1022,6 +1309,7 @@
+@@ -1022,6 +1312,7 @@
    // write: the rising edge needs its synchronizer and a few core cycles, and
    // the flags then take up to 4 fab_clk cycles back.
    task automatic enable_stage();
@@ -407,7 +427,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_write(REG_CTRL, 32'h1);
      if (!case_status[CONFIG_ERROR])
        ports_may_open = 1'b1;
-@@ -1094,6 +1382,7 @@
+@@ -1094,6 +1385,7 @@
        ahb_read(REG_STATUS, status);
        if (fab_cycle >= settle_until) begin
          check_running_saturation(status);
@@ -415,7 +435,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
          if (!status[BUSY] && (status[DONE] || status[CONFIG_ERROR] || status[STALL_ERROR]))
            break;
          if (!status[BUSY] && !idle_reported) begin
-@@ -1129,8 +1418,10 @@
+@@ -1129,8 +1421,10 @@
        saturation_so_far("at the stall", 1'b0, saturated);
        expected[SATURATED] = saturated;
      end
@@ -428,7 +448,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      stage_status[SATURATED] = expected[SATURATED];
      ended_status = expected;
  
-@@ -1166,12 +1457,18 @@
+@@ -1166,12 +1460,18 @@
      $display("case %s done at %0.1f ns: STATUS %h, %0d child beats", case_name, $realtime, status, child_count);
    endtask
  
@@ -451,7 +471,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      if (child_count >= case_child_beats)
        fail("the stage ended before the abort");
      withdraw_ok = 1'b1;
-@@ -1185,7 +1482,8 @@
+@@ -1185,7 +1485,8 @@
      join_none
      fab_wait(10);
      saturation_so_far("after the abort", 1'b0, saturated);
@@ -461,7 +481,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      stage_status = {saturated, 7'b0};
      ended_status = stage_status;
      core_wait(100);
-@@ -1207,6 +1505,7 @@
+@@ -1207,6 +1508,7 @@
      ahb_add_write(REG_CTRL, 32'h1);
      ahb_go();
      #3.3;
@@ -469,7 +489,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      $display("case %s restarted at %0.1f ns after %0d descriptors", case_name, $realtime, descriptor_sent);
      ports_may_open = 1'b0;
      child_expect_on = 1'b0;
-@@ -1286,6 +1585,8 @@
+@@ -1286,6 +1588,8 @@
      descriptor_percent = percent;
      child_percent = percent;
      vary_rates = vary;
@@ -478,7 +498,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    endfunction
  
    // stage plans
-@@ -1300,6 +1601,7 @@
+@@ -1300,6 +1604,7 @@
    stage_kind_t plan_kind [0:15];
    int plan_value [0:15];
    int plan_pause [0:15];
@@ -486,7 +506,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
    function automatic void plan(string name, parent_mode_t parent, descriptor_mode_t descriptor,
                                 child_mode_t child, int percent, bit vary);
-@@ -1312,6 +1614,7 @@
+@@ -1312,6 +1617,7 @@
      plan_kind[plan_length] = STAGE_FINISH;
      plan_value[plan_length] = 0;
      plan_pause[plan_length] = 0;
@@ -494,7 +514,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      plan_length = plan_length + 1;
    endfunction
  
-@@ -1324,6 +1627,23 @@
+@@ -1324,6 +1630,23 @@
      plan_pause[plan_length - 1] = cycles;
    endfunction
  
@@ -518,7 +538,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    function automatic void plan_test(string name);
      case (name)
        "workload": begin
-@@ -1421,6 +1741,24 @@
+@@ -1421,6 +1744,24 @@
          plan("refused", PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
          check_kept_on = 1'b1;
        end
@@ -543,7 +563,46 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
        default: ;
      endcase
    endfunction
-@@ -1592,13 +1930,14 @@
+@@ -1539,6 +1880,38 @@
+     enable_stage();
+   endtask
+ 
++  // The pin is low at a single edge, below the 4-cycle minimum of a reset.
++  // The ports must still close from that edge until ENABLE rises again.
++  task automatic test_core_reset_pulse();
++    start_mid_traffic();
++
++    @(posedge core_clk);
++    #0.1;
++    if (par_ready !== 1'b1)
++      fail("par_ready was low when the one-cycle core reset began, so the test is not exercised");
++    core_rst_n = 1'b0;
++    $display("one-cycle core reset at %0.1f ns after %0d child beats", $realtime, child_count);
++    set_deadline(2000.0, "one-cycle core reset");
++    @(posedge core_clk);
++    #0.1;
++    core_rst_n = 1'b1;
++    arm_request = 1'b1;
++    wait (!arm_request);
++
++    // ENABLE is still 1, so nothing may be taken
++    core_wait(300);
++    if (descriptor_sent != 0 || parent_sent != 0)
++      fail("a transfer was taken after the one-cycle core reset without a new rising edge of ENABLE");
++    ahb_clear();
++    ahb_add_write(REG_STATUS, 32'h1 << WRITE_IGNORED);
++    ahb_add_write(REG_CTRL, 32'h0);
++    add_stage_reads();
++    ahb_go();
++
++    set_deadline(real'(stage_limit_ns()), "stage after the one-cycle core reset");
++    enable_stage();
++  endtask
++
+   task automatic test_fab_reset();
+     logic saturated;
+     start_mid_traffic();
+@@ -1592,13 +1965,14 @@
      ahb_add_read(REG_D_A, 32'h0);
      ahb_add_read(REG_D_B, 32'h0);
      ahb_add_read(REG_SCALE, 32'h0);
@@ -560,7 +619,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      core_wait(200);
      if (descriptor_sent != 0 || parent_sent != 0)
        fail("a transfer was taken after fab reset before ENABLE was written");
-@@ -1664,15 +2003,16 @@
+@@ -1664,15 +2038,16 @@
      start_case("basic");
    endtask
  
@@ -583,7 +642,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
    endtask
  
    // Flushes both ports after a stage that ended with its sources still
-@@ -1733,6 +2073,7 @@
+@@ -1733,6 +2108,7 @@
        descriptor_sent = 0;
        parent_sent = 0;
        flush_expect_ready = 1'b0;
@@ -591,7 +650,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
        ahb_write(REG_CTRL, 32'h1);
        ports_may_open = 1'b1;
        group_gate = 1'b1;
-@@ -1758,8 +2099,11 @@
+@@ -1758,8 +2134,11 @@
      if (!parent_closed || !descriptor_closed)
        fail($sformatf("STATUS %h: FLUSHING reads 0 before the flush closed the ports (par_ready %s, dsc_ready %s)",
                       status, parent_closed ? "closed" : "open", descriptor_closed ? "closed" : "open"));
@@ -605,7 +664,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
      // new stage
      if (one_write) begin
-@@ -1777,6 +2121,7 @@
+@@ -1777,6 +2156,7 @@
      if ((status[7:0] & kept & ~case_status & 8'b1011_1110) != 0)
        fail($sformatf("STATUS %h after the new stage took its first descriptor, flags %b of the ended stage are still set",
                       status, kept));
@@ -613,7 +672,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      flush_closing = 1'b0;
    endtask
  
-@@ -1826,7 +2171,8 @@
+@@ -1826,7 +2206,8 @@
        // an abort keeps SATURATED, and a core reset clears it
        if (variant == "enable")
          saturation_so_far("after the abort", 1'b0, saturated);
@@ -623,7 +682,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
        withdraw_ok = 1'b0;
      end
      $display("%s abort at %0.1f ns after %0d child beats, holding parent beat %0d (valid %b) and descriptor %0d (valid %b)",
-@@ -1885,6 +2231,7 @@
+@@ -1885,6 +2266,7 @@
    // at the first core_clk edge after the write returns, which is early by
    // up to a cycle and never late.
    task automatic enable_seen(input logic [31:0] ctrl, input string when);
@@ -631,7 +690,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_write(REG_CTRL, ctrl);
      settle_until = fab_cycle + 10;
      fork
-@@ -1988,6 +2335,7 @@
+@@ -1988,6 +2370,7 @@
      // The child port has been held since the start, so SATURATED is read from
      // STATUS and must keep that value through the flush.
      saturation_so_far("after the abort with the child port held", 1'b1, saturated);
@@ -639,7 +698,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
      // 2 -> 1 inside the flush, then the new stage
      flush_ports(1'b1, held_descriptor, {saturated, 7'b0}, 1'b1);
-@@ -2016,7 +2364,7 @@
+@@ -2016,7 +2399,7 @@
      ahb_clear();
      for (int a = 0; a < 9; a++)
        ahb_add_read(12'(4 * a), 32'h0);
@@ -648,7 +707,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_go();
  
      // each stage register, read in the data phase of its write
-@@ -2058,7 +2406,7 @@
+@@ -2058,7 +2441,7 @@
      ahb_add_write(REG_INFO, 32'hFFFF_FFFF);
      ahb_add_read(REG_STATUS, 32'h0);
      ahb_add_read(REG_BEAMS_DONE, 32'h0);
@@ -657,7 +716,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_go();
  
      // IDLE, BUSY and unselected transfers have no effect
-@@ -2139,11 +2487,11 @@
+@@ -2139,11 +2522,11 @@
    // flags kept until ENABLE rises again
    task automatic check_kept();
      fab_wait(20);
@@ -671,7 +730,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      ahb_add_read(REG_CTRL, 32'h0);
      ahb_go();
    endtask
-@@ -2154,7 +2502,7 @@
+@@ -2154,7 +2537,7 @@
      start_case("clipall");
      wait (saturation_seen);
      fab_wait(7);
@@ -680,7 +739,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      if (child_count >= case_child_beats)
        fail("the clipall stage ended before the reset");
    endtask
-@@ -2216,15 +2564,17 @@
+@@ -2216,15 +2599,17 @@
    endtask
  
    // Reads STATUS in every address phase across a register reset held for
@@ -703,7 +762,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      fab_tick();
      if (aborts)
        withdraw_ok = 1'b1;
-@@ -2253,12 +2603,13 @@
+@@ -2253,12 +2638,13 @@
      $display("fab reset at %0.1f ns after %0d child beats", $realtime, child_count);
      set_deadline(2000.0, "fab reset");
      status_across_fab_reset(10, 32'h1 << SATURATED, 1'b1);
@@ -718,7 +777,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
      // the next stage clears it
      load_case("noclip");
-@@ -2276,13 +2627,127 @@
+@@ -2276,13 +2662,187 @@
      ahb_clear();
      ahb_add_read(REG_CTRL, 32'h0);
      ahb_add_read(REG_R0, 32'h0);
@@ -844,10 +903,70 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
 +    keep_offers = 1'b0;
 +  endtask
 +
++  // BEAMS_DONE rate
++
++  // Holds the child port while the last group finishes, so that its last
++  // beats leave together, and reads BEAMS_DONE back to back as it follows.
++  task automatic test_beams_done_rate();
++    localparam int READS = 32;
++    int first;
++    bit near_end;
++    int steps;
++    int most;
++    bit burst;
++    set_traffic(PAR_ALWAYS, DSC_ALWAYS, CHD_HIGH, 100, 1'b0);
++    start_case("basic");
++
++    // every beam of the last group two beats from its end
++    first = case_beams - lanes;
++    near_end = 1'b0;
++    while (!near_end && child_count < case_child_beats) begin
++      @(posedge core_clk);
++      near_end = beams_completed <= first;
++      for (int d = first; d < case_beams; d++)
++        if (child_next[d] < beats_per_beam - 2)
++          near_end = 1'b0;
++    end
++    child_blocked = 1'b1;
++    core_wait(40);
++
++    ahb_clear();
++    for (int i = 0; i < READS; i++)
++      ahb_add(1'b1, NONSEQ, 1'b0, REG_BEAMS_DONE, WORD, '0, RESP_OKAY);
++    fork
++      begin
++        core_wait(8);
++        child_blocked = 1'b0;
++      end
++    join_none
++    ahb_go();
++
++    // four beams ending within 8 ns, well inside the reads
++    burst = 1'b0;
++    for (int k = 0; k + 3 < beams_completed; k++)
++      if (beam_end_time[k + 3] - beam_end_time[k] <= 8.0 && beam_end_time[k] > transfer_time[0]
++          && beam_end_time[k + 3] + 30.0 < transfer_time[READS - 1])
++        burst = 1'b1;
++    if (!burst)
++      fail("no four beams ended together while BEAMS_DONE was read, so the test is not exercised");
++
++    // a step at most every 4 core_clk cycles
++    for (int i = 0; i < READS; i++)
++      for (int j = i + 1; j < READS; j++) begin
++        steps = int'(transfer_rdata[j][15:0]) - int'(transfer_rdata[i][15:0]);
++        most = $rtoi((transfer_time[j] - transfer_time[i]) / 4.0) + 1;
++        if (steps > most) begin
++          fail($sformatf("BEAMS_DONE went from %0d to %0d in %0.1f ns, more than one step in 4 core_clk cycles",
++                         transfer_rdata[i][15:0], transfer_rdata[j][15:0], transfer_time[j] - transfer_time[i]));
++          return;
++        end
++      end
++  endtask
++
    // state between tests
  
    // Puts the drivers, monitors and stage state back as they are at time 0,
-@@ -2347,6 +2812,11 @@
+@@ -2347,6 +2907,11 @@
      ended_status = '0;
      check_kept_on = 1'b0;
  
@@ -859,7 +978,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      first_beam_parent = 0;
      child_count = 0;
      beams_completed = 0;
-@@ -2364,16 +2834,19 @@
+@@ -2364,16 +2929,19 @@
    task automatic run_test(input string name);
      logic [31:0] info;
      int errors_before;
@@ -881,7 +1000,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
  
      plan_test(test_name);
      if (plan_length > 0) begin
-@@ -2386,7 +2859,7 @@
+@@ -2386,7 +2954,7 @@
          hold_pause = 0;
          case (plan_kind[i])
            STAGE_ABORT:
@@ -890,7 +1009,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
            STAGE_RESTART: begin
              restart_stage(plan_value[i]);
              finish_stage();
-@@ -2398,6 +2871,8 @@
+@@ -2398,6 +2966,8 @@
            default:
              finish_stage();
          endcase
@@ -899,7 +1018,7 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
          if (check_kept_on)
            check_kept();
        end
-@@ -2415,6 +2890,12 @@
+@@ -2415,6 +2985,12 @@
        flush_first_case = "clipall";
        flush_next_case = "noclip";
        test_flush("enable");
@@ -912,7 +1031,24 @@ diff -ruN a/tb/ffbp_tb.sv b/tb/ffbp_tb.sv
      end else if (test_name == "saturation_core_reset") begin
        test_saturation_core_reset();
      end else if (test_name == "saturation_fab_reset") begin
-@@ -2435,7 +2916,8 @@
+@@ -2424,18 +3000,24 @@
+     end else if (test_name == "fab_reset_edge") begin
+       test_fab_reset_edge();
+       finish_stage();
+-    end else if (test_name == "core_reset" || test_name == "fab_reset") begin
++    end else if (test_name == "core_reset" || test_name == "core_reset_pulse" || test_name == "fab_reset") begin
+       if (test_name == "core_reset")
+         test_core_reset();
++      else if (test_name == "core_reset_pulse")
++        test_core_reset_pulse();
+       else
+         test_fab_reset();
+       finish_stage();
++    end else if (test_name == "beams_done_rate") begin
++      test_beams_done_rate();
++      finish_stage();
+     end else begin
+       fail({"unknown test ", test_name});
      end
  
      core_wait(20);
@@ -933,9 +1069,9 @@ diff -ruN a/tb/run.sh b/tb/run.sh
 -  "+test=fab_reset,fab_reset_edge,saturation_fab_reset"
 -  "+test=registers,sync_skew"
 -  "+test=flush_enable,flush_stall,saturation_flush"
-+  "+test=core_reset,flush_reset,saturation_core_reset,child_held_core_reset"
++  "+test=core_reset,core_reset_pulse,flush_reset,saturation_core_reset,child_held_core_reset"
 +  "+test=fab_reset,fab_reset_edge,saturation_fab_reset,child_held_fab_reset"
-+  "+test=registers,sync_skew,child_held"
++  "+test=registers,sync_skew,child_held,beams_done_rate"
 +  "+test=flush_enable,flush_stall,saturation_flush,child_held_flush"
  )
  

@@ -296,7 +296,7 @@ The ERROR response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp`` hig
 Resets
 ------
 
-Both resets are synchronous, active low, and registered at their pins. A reset is applied by holding its pin low for at least 4 cycles of its clock. On the parent and descriptor ports, only the transfer at the edge where ``core_rst_n`` is first sampled low can still complete, and it is discarded.
+Both resets are synchronous, active low, and registered at their pins. A reset is applied by holding its pin low for at least 4 cycles of its clock. A shorter low pulse on ``core_rst_n``, down to a single edge that samples it low, still closes the ports from that edge until the next rising edge of ENABLE after it, as a full reset does, and the testbench of release 2.2 checks this. On the parent and descriptor ports, only the transfer at the edge where ``core_rst_n`` is first sampled low can still complete, and it is discarded.
 
 .. list-table::
    :header-rows: 1

@@ -207,7 +207,25 @@ Sign-off
      - 1,960 of 44,531
      - 1,948 of 44,543
 
-The default draw of mutants (30 over all modules, 20 in control logic) took none in the new logic; it left the same two survivors as release 2.1 (the negative saturation in ``offset_product`` and the lane's beam-number limit). A second draw (``signoff run ... --only mutants --seed 2``) passed with 28 of 30 and 19 of 20 caught, took none in the new logic either, and left three survivors in logic unchanged since release 2.0: ``!trunk`` stuck at 1 in the loader's ``port_open`` (``core_reset.sv``), ``export_wait[1]`` stuck at 0 in the sequencer, and ``fill[l] == sample`` stuck at 1 in the packer's ``buffer_data``. They need better tests and stay open.
+The default draw of mutants (30 over all modules, 20 in control logic) took none in the new logic; it left the same two survivors as release 2.1 (the negative saturation in ``offset_product`` and the lane's beam-number limit). A second draw (``signoff run ... --only mutants --seed 2``) passed with 28 of 30 and 19 of 20 caught, took none in the new logic either, and left three survivors in logic unchanged since release 2.0. Two of them now have tests in the ECO 2 bench, and the third cannot change a pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - cause
+     - answer
+   * - ``!trunk`` stuck at 1 in ``port_open`` (``core_reset.sv``)
+     - ``trunk`` and ``released`` are the pin delayed by two and three edges, so the term matters only after a low pulse at a single edge. With the mutant the ports then open for one cycle before the tree has reset the units, and a parent beat is taken.
+     - test core_reset_pulse holds ``core_rst_n`` low at one edge in mid-traffic with ENABLE left at 1, requires that nothing is taken for 300 cycles and then runs the next stage. doc/interface.rst now states this behaviour, which the 4-cycle minimum had left open.
+   * - ``export_wait[1]`` stuck at 0 in the sequencer
+     - the wait between BEAMS_DONE steps falls from 3 cycles to 1, so the count can step every 2 ``core_clk`` cycles where the interface allows one step in 4. No test bounded the rate.
+     - test beams_done_rate holds the sink while the last group of case basic finishes, so that four beams end within 8 ns, reads BEAMS_DONE back to back meanwhile and allows at most floor(t / 4 ns) + 1 steps between any two reads t apart. The mutant fails with ``BEAMS_DONE went from 4 to 8 in 10.0 ns``.
+   * - ``fill[l] == 2'(sample)`` stuck at 1 in the packer's ``buffer_data`` (lane 1, slot 0, sample 3)
+     - position 3 also takes samples 0 to 2 of each beat on their way, but the write of sample 3 comes last and overwrites them before the beat is pushed. The slot being filled is never read, because ``chd_data`` loads only the head slot of a granted lane, which holds a whole beat.
+     - none: the child pins and the port readies, recorded at every ``core_clk`` edge over the whole run list in the four-state simulator, were the same with and without it, while the same change at sample 0 is caught at once. It stays a survivor.
+
+Each new test fails when its situation does not arise (``par_ready`` low when the pulse begins, or no four beams ending together inside the reads), and each of those checks was seen to fail once on a bench without its stimulus. On commit 6ff624b the draw with ``--seed 2`` caught 30 of 30 (one more replaced as equivalent) and 19 of 20, with survivor 109 the packer's above (``PASS  mutants  2 of 2 items passed, 503 s``).
 
 Since no draw reached the new logic, hand mutants of it were run with ``scripts/eco2_fault.sh``, besides the three planted faults:
 
@@ -229,6 +247,16 @@ The hold of lane 3 alone is a stage of case partial3 in test child_held. Its fir
    eco2_fault: the bench failed with eco2_one_lane, as it must
    $ ECO2_SOURCE=<patched copy> scripts/eco2_fault.sh tests/cases/eco2_ctrl_bit9.patch test=child_held
    eco2_fault: the bench failed with eco2_ctrl_bit9, as it must
+
+The sign-off command's function checks passed with the new stage on commit 3b63c59, and again with the two tests of the next section on commit 6ff624b (``make signoff-function-eco2``, 15 minutes on 8 threads), with lines at 99.6% and branches at 99.4% both times. The default draw of mutants caught 28 of 30 and 20 of 20, leaving the same two survivors:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 54 s
+   PASS  bench        16 of 16 items passed, 135 s
+   PASS  coverage     3 of 3 items passed, 145 s
+   PASS  mutants      2 of 2 items passed, 588 s
+   figures: bench_child_per_kcycle=1998 bench_lanes=4
 
 .. code-block:: text
 

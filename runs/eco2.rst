@@ -6,7 +6,7 @@ ECO 2 adds STATUS bit 9 CHILD_HELD and INFO.REVISION = 1 to the four-lane deriva
 The change as mapped
 --------------------
 
-``scripts/eco2_terms.py`` found the change's terms on nets of release 2.1's final netlist that stay on M4 or below and are driven within 15 um of their registers (``eco/eco2/boundary.txt``). The ``room`` nets of lanes 0, 1 and 3 reach M5 to M7 on their way to the lanes, and lane 1's other ``room`` net is driven 54.9 um away, so those lanes' rooms come from their buffer count registers; lane 2's ``room`` net, the clear term (an inverted copy on M2 to M4, 29 loads) and the read selects of STATUS and INFO are taken as they are. Synthesis mapped the change onto the spare kinds in 17 cells: four flops, seven INVx1, four OAI21x1, two NOR2x1 and one NAND2x1. ``scripts/eco2_map.py`` then gave each a spare by its rule and added four BUFx4f: two on the long ``core_clk`` hop from the south band to the west strip (69 um and 68 um), and one in front of each port, after sign-off's port buffer check refused the first layout, in which the two new gates drove ``ahb_hrdata[4]`` and ``ahb_hrdata[9]`` directly (run of commit 48e9c94, ``--only`` the layout and timing groups: ``port_buffers: 2 ports meet logic with no buffer or pad between``).
+``scripts/eco2_terms.py`` found the change's terms on nets of release 2.1's final netlist that stay on M4 or below and are driven within 15 um of their registers (``eco/eco2/boundary.txt``). The ``room`` nets of lanes 0, 1 and 3 reach M5 to M7 on their way to the lanes, and lane 1's other ``room`` net is driven 54.9 um away, so those lanes' rooms come from their buffer count registers; lane 2's ``room`` net, the clear term (an inverted copy on M2 to M4, 29 loads) and the read selects of STATUS and INFO are taken as they are. Synthesis mapped the change onto the spare kinds in 17 cells: four flops, six INVx1, four OAI21x1, two NOR2x1 and one NAND2x1. ``scripts/eco2_map.py`` then gave each a spare by its rule and added four BUFx4f: two on the long ``core_clk`` hop from the south band to the west strip (69 um and 68 um), and one in front of each port, after sign-off's port buffer check refused the first layout, in which the two new gates drove ``ahb_hrdata[4]`` and ``ahb_hrdata[9]`` directly (run of commit 48e9c94, ``--only`` the layout and timing groups: ``port_buffers: 2 ports meet logic with no buffer or pad between``).
 
 .. code-block:: text
 

@@ -306,3 +306,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 12,534 (218.8 of it spare)
      - 82,795 and 1,694 spare
+   * - :doc:`release-2.2`
+     - 9da1081
+     - clean clone beside the checkout, make signoff --release: releases 1.0, 1.1, 2.1 and 2.2 rebuilt and signed off with the record and lock checks, own checks and spare reports passed
+     - +39.3
+     - 0
+     - +13.8 (FF)
+     - 43 changed nets routed alone on M2 to M4
+     - 0
+     - 12,534 (218.8 of it spare)
+     - 82,795 and 1,694 spare

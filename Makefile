@@ -737,11 +737,12 @@ $(ECO2_MAP)/patch.txt $(ECO2_MAP)/taken.txt &: $(ECO2_MAP)/mapped.v eco/eco2/bou
 # the ECO stage: spares connected and new paths timed on the frozen database, the changed nets routed
 # with every other net held, the wires spliced into the frozen DEF, then finish, GDS and views
 ECO2_SETTINGS := $(FL_SETTINGS) flow/four_lanes_eco2.tcl
-ECO2_ENV = BUILD=$(ECO2_FLOW) FLOW_SETTINGS='$(ECO2_SETTINGS)'
+ECO2_ENV = BUILD=$(ECO2_FLOW) FLOW_SETTINGS='$(ECO2_SETTINGS)' ECO_NAME=eco2 ECO_BOUNDARY=eco/eco2/boundary.txt
 eco2_settings = grep -hE '^set ($(1))\(' $(ECO2_SETTINGS)
 
 $(ECO2_FLOW)/inputs/eco: FORCE | $(ECO2_MAP)/patch.txt
-	$(call stamp,md5sum $(ECO2_MAP)/patch.txt $(ECO2_MAP)/taken.txt $(ECO2_START)/finish.def flow/eco2.tcl flow/eco2_route.tcl \
+	$(call stamp,md5sum $(ECO2_MAP)/patch.txt $(ECO2_MAP)/taken.txt $(ECO2_START)/finish.def eco/eco2/boundary.txt \
+		flow/eco2.tcl flow/eco2_route.tcl \
 		flow/eco2_load.tcl scripts/eco2_route_def.py $(flow_corners) $(ECO2_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC))
 
 $(ECO2_FLOW)/eco.odb: $(ECO2_FLOW)/inputs/eco
@@ -780,7 +781,7 @@ eco2-views: $(call view_files,$(ECO2_FLOW),$(ECO2_NAME)) $(ECO2_FLOW)/$(ECO2_NAM
 
 # the new paths' slacks on the routed database
 $(ECO2_FLOW)/reports/eco2_new_paths_routed.rpt: $(ECO2_FLOW)/finish.odb flow/eco2_paths.tcl $(flow_corners)
-	export $(ECO2_ENV) && $(call pnr_run,flow/eco2_paths.tcl,$(ECO2_FLOW)/logs/eco2_paths.log)
+	export $(ECO2_ENV) ECO_TAKEN=$(ECO2_FLOW)/taken.txt && $(call pnr_run,flow/eco2_paths.tcl,$(ECO2_FLOW)/logs/eco2_paths.log)
 
 # the taken spares and the changed nets' wires over the layout
 $(ECO2_FLOW)/eco2_spares.png: $(ECO2_FLOW)/finish.def scripts/eco2_picture.py

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-set stage eco2_connected
+set eco_name $::env(ECO_NAME)
+set stage ${eco_name}_connected
 
 # metal-only ECO on the frozen final database: spares reconnected by the patch, nothing placed, sized
 # or removed; the changed nets lose their wires and are routed by eco2_route.tcl
@@ -51,7 +52,20 @@ proc net_named {name} {
   dict get $::nets $name
 }
 
-# the patch: new nets, and pins moved onto them; only spare cells and the two output buffers take part
+# pins of the frozen netlist that the change takes over, as the boundary names them
+set takeover {}
+set ports {}
+foreach line [split [read_file $::env(ECO_BOUNDARY)] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set target [lindex $line 1]
+  if {[string first / $target] >= 0} {
+    lappend takeover $target
+  } elseif {[$block findBTerm $target] ne "NULL"} {
+    lappend ports $target
+  }
+}
+
+# the patch: new nets, and pins moved onto them; only spare cells and the pins taken over take part
 set touched [dict create]
 set taken {}
 set handle [open $patch]
@@ -71,8 +85,8 @@ foreach line $lines {
     connect {
       lassign $words - name pin net_name
       set inst [inst_named $name]
-      if {![string match spare_* $name] && ![string match output* $name]} {
-        fail "the patch connects $name, which is neither a spare nor an output buffer"
+      if {![string match spare_* $name] && "$name/$pin" ni $takeover} {
+        fail "the patch connects $name/$pin, which is neither a spare's nor a pin that the change takes over"
       }
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL"} {
@@ -152,10 +166,16 @@ foreach inst $taken {
     lappend endpoints [get_pins [get_full_name [sta::db_to_sta_inst $inst]]/D]
   }
 }
-foreach port {ahb_hrdata[4] ahb_hrdata[9]} {
+foreach target $takeover {
+  lassign [split $target /] cell pin
+  if {$pin eq "D"} {
+    lappend endpoints [get_pins [get_full_name [sta::db_to_sta_inst [$block findInst $cell]]]/D]
+  }
+}
+foreach port $ports {
   lappend endpoints [get_ports $port]
 }
-set table [open $reports/eco2_new_paths.rpt w]
+set table [open $reports/${eco_name}_new_paths.rpt w]
 puts $table "# endpoint setup_ss_ps hold_ff_ps (placement-estimated wires on the changed nets)"
 set short {}
 set untimed {}
@@ -173,35 +193,35 @@ foreach endpoint $endpoints {
     # the first synchronizer stage: the clocks have no fixed phase, so the crossing has a bound and no hold
     puts $table [format "%-40s %8.1f %8s" $name $setup crossing]
     lappend crossing $name
-    if {$setup < $eco2(setup_margin)} {
+    if {$setup < $eco(setup_margin)} {
       lappend short $name
     }
     continue
   }
   set hold [get_property [lindex $hold_paths 0] slack]
   puts $table [format "%-40s %8.1f %8.1f" $name $setup $hold]
-  if {$setup < $eco2(setup_margin) || $hold < $eco2(hold_margin)} {
+  if {$setup < $eco(setup_margin) || $hold < $eco(hold_margin)} {
     lappend short $name
   }
   report_checks -to $endpoint -path_delay max -scenes func_ss -fields {slew cap} -digits 1 \
-    >> $reports/eco2_new_paths_setup.rpt
+    >> $reports/${eco_name}_new_paths_setup.rpt
   report_checks -to $endpoint -path_delay min -scenes func_ff -fields {slew cap} -digits 1 \
-    >> $reports/eco2_new_paths_hold.rpt
+    >> $reports/${eco_name}_new_paths_hold.rpt
 }
 close $table
-puts [read_file $reports/eco2_new_paths.rpt]
+puts [read_file $reports/${eco_name}_new_paths.rpt]
 if {[llength $untimed]} {
   fail "new paths without a setup check: $untimed"
 }
-if {[llength $crossing] != 1} {
-  fail "one new path should cross between the clocks, and $crossing do"
+if {[llength $crossing] != $eco(crossings)} {
+  fail "$eco(crossings) new paths should cross between the clocks, and [llength $crossing] do: $crossing"
 }
 if {[llength $short]} {
-  fail "new paths under the margins ($eco2(setup_margin) ps setup, $eco2(hold_margin) ps hold): $short"
+  fail "new paths under the margins ($eco(setup_margin) ps setup, $eco(hold_margin) ps hold): $short"
 }
 
 # the changed nets lose their wires, and are listed for the router
-set list [open $build/eco2_nets.txt w]
+set list [open $build/${eco_name}_nets.txt w]
 dict for {name net} $touched {
   if {[$net isSpecial]} {
     fail "the patch touched the supply net $name"

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set stage eco
 
-# the spliced DEF: release 2.1's cells and wires, with the changed nets' new wires
+# the spliced DEF: the frozen release's cells and wires, with the changed nets' new wires
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
@@ -31,13 +31,14 @@ foreach inst [$block getInsts] {
 }
 puts "$count spares, [dict size $taken] taken"
 
-file delete $reports/eco2_placement_faults.rpt
-check_placement -verbose -report_file_name $reports/eco2_placement_faults.rpt
-if {[file exists $reports/eco2_placement_faults.rpt] && [string trim [read_file $reports/eco2_placement_faults.rpt]] ne ""} {
-  fail "the placement is not legal ($reports/eco2_placement_faults.rpt)"
+set eco_name $::env(ECO_NAME)
+file delete $reports/${eco_name}_placement_faults.rpt
+check_placement -verbose -report_file_name $reports/${eco_name}_placement_faults.rpt
+if {[file exists $reports/${eco_name}_placement_faults.rpt] && [string trim [read_file $reports/${eco_name}_placement_faults.rpt]] ne ""} {
+  fail "the placement is not legal ($reports/${eco_name}_placement_faults.rpt)"
 }
 foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $reports/grid_eco2_$net.rpt
+  check_power_grid -net $net -error_file $reports/grid_${eco_name}_$net.rpt
 }
 check_supply_pins
 save_stage $stage

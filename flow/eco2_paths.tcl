@@ -1,14 +1,14 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 
-# the new paths of ECO 2 on the routed and extracted database: setup at SS, hold at FF
+# the new paths of a metal-only ECO on the routed and extracted database: setup at SS, hold at FF
 load_corners finish
 read_spef -name routed $build/finish.spef
 set ::clock_tree_built 1
 read_modes routed
 
 set endpoints {}
-set handle [open $build/taken.txt]
+set handle [open $::env(ECO_TAKEN)]
 foreach line [split [read $handle] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   if {[lindex $line 3] ne "-"} {
@@ -16,11 +16,20 @@ foreach line [split [read $handle] "\n"] {
   }
 }
 close $handle
-foreach port {ahb_hrdata[4] ahb_hrdata[9]} {
-  lappend endpoints [get_ports $port]
+
+# the register inputs and ports that the change takes over, as the boundary names them
+set block [ord::get_db_block]
+foreach line [split [read_file $::env(ECO_BOUNDARY)] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set target [lindex $line 1]
+  if {[string match */D $target]} {
+    lappend endpoints [get_pins [get_full_name [sta::db_to_sta_inst [$block findInst [file dirname $target]]]]/D]
+  } elseif {[$block findBTerm $target] ne "NULL"} {
+    lappend endpoints [get_ports $target]
+  }
 }
 
-set table [open $reports/eco2_new_paths_routed.rpt w]
+set table [open $reports/$::env(ECO_NAME)_new_paths_routed.rpt w]
 puts $table "# endpoint setup_ss_ps hold_ff_ps (routed, extracted)"
 foreach endpoint $endpoints {
   set name [get_full_name $endpoint]
@@ -37,4 +46,4 @@ foreach endpoint $endpoints {
   puts $table [format "%-40s %8.1f %8.1f" $name $setup [get_property [lindex $hold_paths 0] slack]]
 }
 close $table
-puts [read_file $reports/eco2_new_paths_routed.rpt]
+puts [read_file $reports/$::env(ECO_NAME)_new_paths_routed.rpt]

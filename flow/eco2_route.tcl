@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] load.tcl]
-set stage eco2_route
+set eco_name $::env(ECO_NAME)
+set stage ${eco_name}_route
 
 # the changed nets alone, in a session of their own: every other net comes in as special wiring, which
 # the router keeps as it is, since its incremental mode also moves neighbours and clock trunks
@@ -20,18 +21,18 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "$changed nets to route on $eco2(route_layers)"
+puts "$changed nets to route on $eco(route_layers)"
 
-set_routing_layers -signal $eco2(route_layers)
-global_route -congestion_report_file $reports/eco2_congestion.rpt -verbose
-lassign [split $eco2(route_layers) -] bottom top
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/eco2_route_drc.rpt \
+set_routing_layers -signal $eco(route_layers)
+global_route -congestion_report_file $reports/${eco_name}_congestion.rpt -verbose
+lassign [split $eco(route_layers) -] bottom top
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/${eco_name}_route_drc.rpt \
   -droute_time_limit $route(time_limit) -verbose 1
 set markers 0
-if {[file exists $reports/eco2_route_drc.rpt]} {
-  set markers [regexp -all -line {^violation type} [read_file $reports/eco2_route_drc.rpt]]
+if {[file exists $reports/${eco_name}_route_drc.rpt]} {
+  set markers [regexp -all -line {^violation type} [read_file $reports/${eco_name}_route_drc.rpt]]
 }
 if {$markers} {
-  fail "the router left $markers violations on the changed nets ($reports/eco2_route_drc.rpt)"
+  fail "the router left $markers violations on the changed nets ($reports/${eco_name}_route_drc.rpt)"
 }
-write_def $build/eco2_routed_nets.def
+write_def $build/${eco_name}_routed_nets.def

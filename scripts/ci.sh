@@ -59,6 +59,16 @@ step eco2-cases make eco2-cases-check
 step eco2-signoff-function make signoff-function-eco2-ci THREADS="$threads"
 step eco2-map make eco2-map-ci THREADS="$threads"
 
+# releases 1.0 to 2.2 are frozen, so that ECO 3 is the one configuration whose sources a landing can change
+step released-sources make check-released
+step released-sources-refuse-bad make check-released-bad
+
+# ECO 3 on release 2.2: its patched copy with coverage and mutants, and its change mapped onto the spare kinds
+step eco3-model make eco3-model
+step eco3-cases make eco3-cases-check
+step eco3-signoff-function make signoff-function-eco3-ci THREADS="$threads"
+step eco3-map make eco3-map-ci THREADS="$threads"
+
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -99,9 +99,11 @@ Operation
 
 Software writes the stage registers and then writes 1 to ``CTRL.ENABLE``. At the rising edge of ENABLE, as seen in the core domain, the engine copies the stage registers and checks them. A legal stage sets ``STATUS.BUSY`` and opens the descriptor port. A stage that fails the check sets ``STATUS.CONFIG_ERROR``, leaves BUSY low and accepts nothing. A new stage always needs a new rising edge of ENABLE, so software clears ENABLE between stages.
 
+The core sees ENABLE through a two-flop synchronizer, 2 or 3 ``core_clk`` edges after the ``fab_clk`` edge that ends the data phase of the CTRL write. It takes a rise at the next edge, where it clears STATUS bits 1 to 5, 7 and 9, and sets BUSY or CONFIG_ERROR 9 cycles later. ``dsc_ready`` can rise one cycle after BUSY. A falling edge of ENABLE that the core sees within 9 ``core_clk`` cycles of the rise cancels the stage during its check. A legal stage then does not start, and a refused one may leave CONFIG_ERROR at 0. So that a refused stage always sets CONFIG_ERROR, software holds ENABLE high for at least 4 ``fab_clk`` cycles.
+
 Each descriptor describes one child beam. Descriptor i of a stage goes to lane i mod LANES, where LANES is the lane count of the build (``INFO.LANES``). A group is LANES consecutive descriptors. The descriptor that carries the end-of-stage flag is the last of the stage and closes the last group, which can be partial. ``dsc_ready`` stays low after it until the next stage.
 
-For each beam the engine reads a window of P consecutive samples of each of its two parents, A and B, from the parent port, and writes N child samples to the child port. When the last child beat of the last beam has been transferred and every parent beat of the stage has been accepted, the engine clears BUSY and sets ``STATUS.DONE``. The unread ends of the last windows are therefore still taken after the last child beat, and a stage whose parent stream stops short never sets DONE.
+For each beam the engine reads a window of P consecutive samples of each of its two parents, A and B, from the parent port, and writes N child samples to the child port. When the last child beat of the last beam has been transferred and every parent beat of the stage has been accepted, the engine clears BUSY and sets ``STATUS.DONE``, at the second ``core_clk`` edge after the later of those two transfers. The unread ends of the last windows are therefore still taken after the last child beat, and a stage whose parent stream stops short never sets DONE.
 
 Descriptor port
 ---------------
@@ -131,11 +133,11 @@ Descriptor port
      - reserved
      - write 0
 
-``dsc_ready`` is high only while a stage is running, its end-of-stage descriptor has not been taken, and the lane of the next descriptor has room for it. A lane holds the descriptor of its running beam and one more.
+``dsc_ready`` is high only while a stage is running, its end-of-stage descriptor has not been taken, and the lane of the next descriptor has room for it. A lane holds the descriptor of the beam that it is issuing and one more. A beam whose samples have all been issued no longer takes room, so a lane can hold several started beams and one more descriptor, up to four started beams with N = 8.
 
 The cosine must lie in -1 to +1 (raw -65536 to 65536). A larger magnitude, which the field can hold, can make a parent index run ahead of the child index and is the only way to get a negative radicand, which sets ``STATUS.NEGATIVE_RADICAND``.
 
-The window starts must be chosen so that, at child sample 0, each parent's sample index n (see :doc:`spec`) lies in 0 to 15. A beam that breaks this rule sets ``STATUS.WINDOW_ERROR`` and is still processed.
+The window starts must be chosen so that, at child sample 0, each parent's sample index n (see :doc:`spec`) lies in 0 to 15. A beam that breaks this rule sets ``STATUS.WINDOW_ERROR``. It is still processed unless the ring cannot hold a sample that it reads inside its window (n up to P - 2). The ring of each side holds 256 samples from the oldest one that the lane still needs, the lane reads its two sides in step, and parent B's beats follow parent A's. A first index n of 255 or more therefore stalls the lane, and so does a smaller one when parent B's n lies 255 or more past the start of the parent A beat that holds A's n at the same child sample, which is 248 to 255 past A's n. The lane then holds at that sample, and the stage ends with STALL_ERROR as well.
 
 Parent port
 -----------
@@ -180,7 +182,7 @@ Errors
    * - a radicand below zero
      - NEGATIVE_RADICAND
      - that parent range is zero
-   * - every lane with a beam holds on a missing parent sample, while the parent port offers a beat that it refuses, for 16 consecutive cycles with no ring write in flight
+   * - every lane with a beam holds on a missing parent sample, while the parent port refuses an offered beat of a group whose descriptors have all been taken, for 16 consecutive cycles with no ring write in flight
      - STALL_ERROR
      - stage aborted
 
@@ -218,7 +220,7 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - 0 ENABLE, 1 FLUSH
      - RW
      - 0
-     - ENABLE: a rising edge starts a stage, a falling edge while BUSY aborts it. FLUSH: with ENABLE 0, parent beats and descriptors are taken and discarded (see Abort)
+     - ENABLE: a rising edge starts a stage, a falling edge during its check cancels it (see Operation), and one while BUSY aborts it. FLUSH: with ENABLE 0, parent beats and descriptors are taken and discarded (see Abort)
    * - 0x004
      - STATUS
      - 0 BUSY, 1 DONE, 2 CONFIG_ERROR, 3 WINDOW_ERROR, 4 STALL_ERROR, 5 NEGATIVE_RADICAND, 6 FLUSHING, 7 SATURATED (release 1.1), 8 WRITE_IGNORED, 9 CHILD_HELD (release 2.2)
@@ -276,9 +278,9 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
 
 SATURATED is 1 when the rotator of any lane has saturated the I or the Q part of a contribution of the current stage (see :doc:`spec`, Arithmetic, step 6). A rotation can raise \|I\| or \|Q\| by up to a factor of sqrt(2), so a parent sample near full scale can clip. Software that chooses the scale of a stage's input can then scale it down and run the stage again. Like bits 1 to 5, SATURATED is cleared at every rising edge of ENABLE in the core domain, including one whose stage is refused, keeps its value after DONE, after an abort and through a flush, is cleared by a core reset and is kept through a register reset. It is set at least one ``core_clk`` cycle before DONE, so a read that returns DONE also returns the stage's final SATURATED. After an abort it holds what the contributions that had left the rotator set, so a saturated contribution that was still in a lane when the stage ended may or may not have set it. It is added in release 1.1, and in release 1.0 bit 7 reads 0.
 
-CHILD_HELD is 1 when some lane held for the child port during the current stage, that is, when at a ``core_clk`` edge the two-beat child buffer of some lane was full, so that the lane could not hand on its next beat. A stage in which a lane held says nothing about the engine's own rate, so software that measures a stage's time discards it. A lane fills a beat in 8 cycles and the child port serves the lanes in turn at up to a beat a cycle, so with ``chd_ready`` always high no buffer fills and the bit stays 0. A single refused beat, or refusals that leave every buffer with room, leave it at 0 as well, and only a sink that refuses long enough for a buffer to fill sets it. Like bits 1 to 5 and 7, CHILD_HELD is cleared at every rising edge of ENABLE in the core domain, including one whose stage is refused, keeps its value after DONE, after an abort and through a flush, is cleared by a core reset and is kept through a register reset. The core registers the full buffer in one ``core_clk`` cycle and sets the flag in the next, and a read sees the flag up to 4 ``fab_clk`` cycles later. A lane that holds still has a beat to send, so the flag is set at least one ``core_clk`` cycle before DONE, and a read that returns DONE also returns the stage's final CHILD_HELD. It is added in release 2.2, and in every earlier release bit 9 reads 0.
+CHILD_HELD is 1 when some lane held for the child port during the current stage, that is, when at a ``core_clk`` edge the two-beat child buffer of some lane was full, so that the lane could not hand on its next beat. A stage in which a lane held says nothing about the engine's own rate, so software that measures a stage's time discards it. A lane fills a beat in 8 cycles and the child port serves the lanes in turn at up to a beat a cycle, so with ``chd_ready`` always high no buffer fills and the bit stays 0. A single refused beat, or refusals that leave every buffer with room, leave it at 0 as well, and only a sink that refuses long enough for a buffer to fill sets it. Like bits 1 to 5 and 7, CHILD_HELD is cleared at every rising edge of ENABLE in the core domain, including one whose stage is refused, keeps its value after DONE, after an abort and through a flush, is cleared by a core reset and is kept through a register reset. The core registers the full buffer in one ``core_clk`` cycle and sets the flag in the next. A lane that holds still has a beat to send, so the flag is set at least one ``core_clk`` cycle before DONE, and a read that returns DONE also returns the stage's final CHILD_HELD. It is added in release 2.2, and in every earlier release bit 9 reads 0.
 
-R0 to SCALE are the stage registers. A write to one of them while ENABLE is 1 is ignored, completes OKAY and sets WRITE_IGNORED. Writing 1 to STATUS bit 8 clears WRITE_IGNORED, and other STATUS bits ignore writes. Writes to BEAMS_DONE and INFO are ignored and complete OKAY. Core-domain STATUS bits and BEAMS_DONE reach the register domain through synchronizers, so a read sees them up to 4 ``fab_clk`` cycles after they change. The bits cross one by one, so software waits for DONE or an error bit rather than for BUSY low. BEAMS_DONE follows the count of finished beams at most one step in 4 ``core_clk`` cycles. BEAMS_DONE is cleared at the start of a stage, which changes several bits of its Gray code at once, so a read within 4 ``fab_clk`` cycles of a stage start can return any value.
+R0 to SCALE are the stage registers. A write to one of them while ENABLE is 1 is ignored, completes OKAY and sets WRITE_IGNORED. Writing 1 to STATUS bit 8 clears WRITE_IGNORED, and other STATUS bits ignore writes. Writes to BEAMS_DONE and INFO are ignored and complete OKAY. Core-domain STATUS bits and BEAMS_DONE reach the register domain through synchronizers. A read whose address phase is taken 4 ``fab_clk`` cycles or more after a change returns the new value. The bits cross one by one, so software waits for DONE or an error bit rather than for BUSY low. BEAMS_DONE follows the count of finished beams at most one step in 4 ``core_clk`` cycles. Four lanes at N = 8 finish beams at that same rate, so the count can stay behind by beams that ended together when the child port drained the lanes' buffers, up to 2 LANES + 1 = 9 at DONE. The core's count reaches the stage's final value within 36 ``core_clk`` cycles after DONE is set. BEAMS_DONE is cleared at every rising edge of ENABLE, including one whose stage is refused. The clear changes several bits of its Gray code at once, so a read within 4 ``fab_clk`` cycles of it can return any value.
 
 Bus transfers
 -------------
@@ -296,7 +298,7 @@ The ERROR response takes two cycles: ``ahb_hreadyout`` low and ``ahb_hresp`` hig
 Resets
 ------
 
-Both resets are synchronous, active low, and registered at their pins. A reset is applied by holding its pin low for at least 4 cycles of its clock. A shorter low pulse on ``core_rst_n``, down to a single edge that samples it low, still closes the ports from that edge until the next rising edge of ENABLE after it, as a full reset does, and the testbench of release 2.2 checks this. On the parent and descriptor ports, only the transfer at the edge where ``core_rst_n`` is first sampled low can still complete, and it is discarded.
+Both resets are synchronous, active low, and registered at their pins. A reset is applied by holding its pin low for at least 4 cycles of its clock. A shorter low pulse on ``core_rst_n``, down to a single edge that samples it low, still closes the ports from that edge as a full reset does, and they open again as after a release (table). The testbench of release 2.2 checks this. What such a pulse leaves in STATUS and BEAMS_DONE is free. On the parent and descriptor ports, only the transfer at the edge where ``core_rst_n`` is first sampled low can still complete, and it is discarded.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +310,7 @@ Both resets are synchronous, active low, and registered at their pins. A reset i
      - ``par_ready``, ``dsc_ready`` and ``chd_valid`` are low from the first edge at which the pin is sampled low. The stage ends, and lanes, rings and buffers are emptied. BUSY, DONE, the error flags, SATURATED and CHILD_HELD clear.
      - Registers keep their values. Bus accesses complete normally, STATUS reads show idle and BEAMS_DONE reads 0.
    * - ``core_rst_n`` released
-     - The ports stay closed until the next rising edge of ENABLE, which must come after the release. ENABLE held at 1 through the reset does not restart the engine.
+     - The ports stay closed until the next rising edge of ENABLE, or, with FLUSH 1 and ENABLE 0, until the flush opens them (Abort). A rise that the core sees after the first ``core_clk`` edge that samples the pin high starts a stage once the reset tree has released, and one that it sees at or before that edge is dropped, so ENABLE held at 1 through the reset does not restart the engine.
      -
    * - ``fab_rst_n`` low
      - The falling ENABLE aborts a running stage, as in Abort, counted from the ``fab_clk`` edge after the one that first samples the pin low. BEAMS_DONE keeps the core's count.
@@ -317,7 +319,7 @@ Both resets are synchronous, active low, and registered at their pins. A reset i
      -
      - An address phase at the first ``fab_clk`` edge that samples the pin high is taken.
 
-When ENABLE rises while the core domain is in reset, the engine does not start, except that a rise that reaches the core in the last 2 ``core_clk`` cycles of the reset can be taken after the release, because of the synchronizer's delay. An address phase at the edge that first samples ``fab_rst_n`` low is ignored. A write whose address phase was taken at the edge before completes, and whether it takes effect is free.
+An address phase at the edge that first samples ``fab_rst_n`` low is ignored. A write whose address phase was taken at the edge before completes, and whether it takes effect is free.
 
 Outcomes where requests meet
 ----------------------------

@@ -1,14 +1,14 @@
 Merge engine specification
 ==========================
 
-``ffbp_engine`` performs one merge stage of fast factorized backprojection for a SAR image processor. A child beam is formed from two parent beams (A and B) whose phase centres lie at offsets d_A and d_B along the track from the child's. For every range sample k of the child, each lane computes the range into each parent by the law of cosines, interpolates the parent beam at that range, rotates the result by the phase of the range difference and averages the two contributions (Hast and Johansson, *Fast Factorized Back-Projection in an FPGA*, sections 2.6 and 3.1). Range is computed for every sample, so there are no index tables.
+``ffbp_engine`` performs one merge stage of fast factorized backprojection for a SAR image processor. A child beam is formed from two parent beams (A and B), and the child's phase centre lies at d_A and d_B along the track from those of parents A and B. For every range sample k of the child, each lane computes the range into each parent by the law of cosines, interpolates the parent beam at that range, rotates the result by the phase of the range difference and averages the two contributions (Hast and Johansson, *Fast Factorized Back-Projection in an FPGA*, sections 2.6 and 3.1). Range is computed for every sample, so there are no index tables.
 
 The engine is a flat hard macro on ASAP7. The core runs on ``core_clk`` at 1.0 GHz, and the AHB-Lite register slave on ``fab_clk`` at 400 MHz. The chip carries two engines, each merging half of the swath. The pins, registers and transfer rules are given in :doc:`interface`.
 
 Function
 --------
 
-For a child sample k of a beam with cosine c, and a parent with offset d and window start S:
+For a child sample k of a beam whose angle to the track direction has cosine c, and a parent with offset d and window start S:
 
 .. math::
 
@@ -114,7 +114,7 @@ Within a beam the parent index falls behind the child index by at most d^2 / (2 
 Lanes
 -----
 
-Descriptor i goes to lane i mod LANES. A lane holds its running beam and one more, so beams follow each other with no gap. Each lane produces one child sample every two cycles. In even cycles it processes the parent A contribution of sample k, and in odd cycles the parent B contribution, on one shared pipeline:
+Descriptor i goes to lane i mod LANES. A lane holds the descriptor of the beam that it is issuing and one more, whose beam it starts as soon as the last sample of the one before has been issued, so beams follow each other with no gap. A started beam keeps its number in a four-entry FIFO until its last child sample leaves the lane, and with N = 8 the pipeline can hold four started beams. Each lane produces one child sample every two cycles. In even cycles it processes the parent A contribution of sample k, and in odd cycles the parent B contribution, on one shared pipeline:
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +161,7 @@ The loader keeps two counts for each lane and side. The accepted count advances 
 
 A read and a write of one macro address in the same cycle give undefined read data. The admission and present rules keep them apart. Assertions in the lane check that no read meets a write, that both samples of every read have been written, and that no sample at or beyond the read count plus 256 has been written or is being written on that side. The macro's read data holds while its read enable is low.
 
-A lane whose first needed index at k = 0 lies outside 0 to 15 sets WINDOW_ERROR and continues. When every lane with a beam holds on a missing sample while the parent port refuses an offered beat for 16 consecutive cycles, with no ring write in flight, nothing can move again. The loader then aborts the stage and sets STALL_ERROR.
+A lane whose first needed index at k = 0 lies outside 0 to 15 sets WINDOW_ERROR and continues, unless the ring cannot hold a sample that it needs (:doc:`interface`, Descriptor port). When every lane with a beam holds on a missing sample while the parent port refuses an offered beat of a group whose descriptors have all been taken, for 16 consecutive cycles with no ring write in flight, nothing can move again. The loader then aborts the stage and sets STALL_ERROR.
 
 Flow control
 ------------
@@ -500,3 +500,39 @@ Sign-off's frozen check holds the result to release 2.1's final DEF: base layers
      - 7
    * - ceiling
      - 50
+
+ECO 3: group queue, stall count and ENABLE at release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 is release 2.2 (commit 9da1081) with three mends of its logic, made on release 2.2's final layout with its spare cells and in the metal layers M1 to M4 and their vias alone. The outline, pins, clock tree, constraints and INFO are release 2.2's.
+
+#. ``dsc_ready`` is low in the cycle of a ``group_push``. A descriptor that closes a group reaches the group count two edges after its transfer, and a last group of one beam can follow the group before it by three cycles, so without this term its push could meet a full group queue and overwrite the waiting group.
+#. The stall count advances only while the beat order holds the beat at the parent pin (``queue_valid[0]``). A refused beat that the order does not hold yet belongs to a group whose descriptors are still to come, and the next descriptor can free it. No beat is accepted while the count runs, so a beat that the order holds stays held until the stall.
+#. ``enable_previous`` is set while the pin register of the core reset shows reset, and in the reset tree's last two cycles a low ENABLE clears it. A rise written just after the release then starts a stage once the tree has let go, and ENABLE held at 1 through the reset still does not restart the engine.
+
+Each mend gates the next value of existing registers with terms that the design already computes: ``dsc_ready`` with ``group_push``, the four stall count bits with the two queue count bits, and ``enable_previous`` with the pin register, the sequencer's reset leaf, the synchronized ENABLE and itself. The RTL, case and testbench change is a set of patches in ``eco/eco3``, applied after ECO 2's to a copy in ``build/eco3/src``. The change reaches the layout as ECO 2's does (``make eco3-views``), with these differences:
+
+#. ``scripts/eco3_terms.py`` finds the terms on release 2.2's final netlist by the rules of ``scripts/eco2_terms.py``, except that a term's driver may lie up to 40 um from its register, because ``group_push`` reaches M6 on its way to the loader and its one copy on M4 or below is an inverter 38 um away. It also names the next-value net of each gated register, which must reach no layer above M4, and the register's D pin, which the change takes over.
+#. Synthesis maps the change onto 15 spare gates: seven INVx1, five NAND2x1, one NOR2x1 and two OAI21x1 of the L flavour.
+#. ``scripts/eco2_map.py --at-register`` puts a gate that drives a taken-over D pin at that register, since its other input is the old next value, whose path already ends there. The side inputs come from registers with time to spare. A frozen net whose new branch then runs more than 20 um from its driver gets a spare BUFx4f at the driver, because that driver was sized for the net's old loads. ``group_push`` is the one such net.
+#. ``flow/eco2.tcl`` moves the D pins that the boundary names, and nothing else outside the spares, and times the six gated registers before routing against margins of 60 ps of setup and 15 ps of hold. The setup margin covers the difference between placement estimates and routed wires on ECO 2's new paths (13.3 ps at most) and between the flow's worst slack and sign-off's on release 2.2 (5.9 ps), with room for the wires that an estimate cannot see.
+
+Sign-off's frozen check holds the result to release 2.2's final DEF with the same table as ECO 2. Its goals allow no cell added, removed, resized or moved, and at most 42 nets rerouted. That ceiling was set from the change as first mapped, with 35 changed nets and the allowance of 7 that ECO 2 kept. The buffer that the slew check of the first layout called for on ``group_push`` adds two nets, which the ceiling still holds:
+
+.. list-table:: Nets of ECO 3
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - new nets between taken spares, with the six taken-over D pins and the buffered ``group_push``
+     - 16
+   * - existing nets that gain a spare input (seven terms, the six old next values)
+     - 13
+   * - tie nets that lose a pin
+     - 8
+   * - changed nets
+     - 37
+   * - allowance for neighbours
+     - 5
+   * - ceiling
+     - 42

@@ -50,8 +50,8 @@ The plan was reviewed before design work by working concrete cases through it: p
    * - R8
      - ``cells = 104000`` in the sign-off limits lets a netlist of up to 156,000 cells pass the size check.
      - not adopted
-     - The value is a ceiling, twice the planned 52,000, because synthesis settings alone move the count by half. The planned size is held by choosing LANES nearest 52,000 at the first synthesis, and the README reports the count against 52,000.
-     - cell count of each synthesis in runs/
+     - The value is a ceiling, twice the planned 52,000, because synthesis settings alone move the count by half. Release 1.x took the LANES nearest 52,000 at the first synthesis (three lanes, six macros). The configuration that goes into the chip has eight macros and so four lanes, and it misses the planned size: 82,795 routed cells without its spare cells, 59% over. The README reports each configuration's count against 52,000 and lists the miss.
+     - cell count of each synthesis in runs/, and the README's size row
    * - R9
      - LANES = 3, 64 beams: the last group is beam 63 alone on lane 0, with its A and B beats two cycles apart. Beat A43 is admitted at its limit and counted only after its second write at e + 3, so the check for A44 at e + 2 still sees the old count, admits it, and A44 overwrites samples 96 to 103 while the lane reads 101 to 103.
      - serious

@@ -132,6 +132,10 @@ Release 2.1 is the derivative with spare cells in its base, for a later change o
 
 Release 2.2 is release 2.1 with STATUS bit 9 CHILD_HELD and INFO.REVISION = 1 (:doc:`interface`), made by ECO 2 in the metal layers alone on release 2.1's final layout (runs/eco2.rst). Two spare buffers now drive ``ahb_hrdata[4]`` and ``ahb_hrdata[9]`` in place of the old output buffers, and the output arcs of those two bits change accordingly. Its views replace those of release 2.1 and carry the name ``ffbp_engine_four_lanes_eco2``. SIZE, pins, pin order, constraints and port budgets are unchanged, and so are the base layers, because the change took 21 spare cells where they stood and added, removed, resized and moved no cell. Only the masks of M1 to M4 and the vias V1 to V3 changed: M1 where new vias land on the taken spares' pins, and V1 to V3 and M2 to M4 along the 43 changed nets. The masks from V4 up to M9, the grid and the clock tree are release 2.1's. A test program of release 2.1 shifts through release 2.2 unchanged, because the chains keep their lengths and order, but four spare flops now capture functional data instead of the 0 of their tied input: in chain 0 the 4th and 117th flop from ``scan_in[0]`` (the synchronizer of CHILD_HELD), in chain 1 the 1,251st (the flag) and in chain 4 the 7th (the packer's ``held``). Their expected capture values, and the fault list of the 17 taken gates, must be generated again from release 2.2's netlist.
 
+Release 2.3 is release 2.2 with three mends made by ECO 3 in the metal layers alone on release 2.2's final layout (runs/eco3.rst). A last group of one beam no longer overruns the group queue, a parent beat that waits for its group's descriptors no longer counts toward STALL_ERROR, and a rise of ENABLE written just after a core reset's release starts a stage (:doc:`interface`, Errors and Resets). Its views replace those of release 2.2 and carry the name ``ffbp_engine_four_lanes_eco3``. SIZE, pins, pin order, constraints, port budgets, base layers, grid and clock tree are release 2.2's, because the change took 16 spare gates where they stood and added, removed, resized and moved no cell, and only M1 to M4 and the vias V1 to V3 changed, along 37 nets. INFO reads 0x14 as in release 2.2, so the two are told apart by their tags and view names alone. The chains keep their lengths, order and flops, and no spare flop was taken, but the capture values of ``dsc_ready``, the four stall count bits and ``enable_previous`` and the fault list of the 16 taken gates must be generated again from release 2.3's netlist.
+
+Releases 1.0 to 2.2 carry the three faults that ECO 3 mends, and their RTL stays as released. In them a stage whose last group holds one beam can lose a waiting group, so that parent beats stay on the port or child samples differ from the model, when that group's descriptor is taken three cycles after the group before closed. A parent beat that waits at the port for its group's descriptors for 16 cycles, while every lane with a beam waits for parent data, aborts the stage with STALL_ERROR, as a descriptor source that pauses 32 cycles between descriptors was seen to do. A rise of ENABLE that reaches the core in the first two ``core_clk`` cycles after the release of a core reset is dropped, and the engine waits for the next one.
+
 The derivative needs a wider slot on the chip than release 1.x: a south edge of about 200.4 um instead of 175.4 um, and a height of about 125.3 um instead of 109.6 um. It is placed unrotated, with its ports facing the same neighbours. The memory bridge must order the parent beats for groups of four descriptors, because a group is LANES descriptors (:doc:`interface`, Parent port).
 
 Releases and their files
@@ -172,8 +176,13 @@ The views of releases 1.0 and 1.1 and those of the derivative all define the cel
      - ``build/eco2/flow/views/ffbp_engine_four_lanes_eco2*``, ``build/eco2/flow/ffbp_engine_four_lanes_eco2.gds``
      - release 2.1's final database, with ``eco/eco2/*``, ``flow/eco2*.tcl`` and ``flow/four_lanes_eco2.tcl``
      - ``signoff/ffbp_engine_four_lanes_eco2.toml``
+   * - four-lane derivative after ECO 3 (release 2.3, tag ``v2.3``)
+     - 200.448 x 125.280
+     - ``build/eco3/flow/views/ffbp_engine_four_lanes_eco3*``, ``build/eco3/flow/ffbp_engine_four_lanes_eco3.gds``
+     - release 2.2's final database, with ``eco/eco3/*``, ``flow/eco2*.tcl`` and ``flow/four_lanes_eco3.tcl``
+     - ``signoff/ffbp_engine_four_lanes_eco3.toml``
 
-The view report of each configuration fails when the abstract's SIZE differs from the die of that configuration's own routed database, and it records both, so a set of views can be matched to its configuration by its report. Releases 1.0 and 1.1 share the file names and the size, and their views are told apart by their folders alone. Releases 2.0 and 2.1 share folder, names and size, and are told apart by the tag they were built from and by the spare cells in the netlist. Release 2.2 has the size of 2.1 and views of its own name, and INFO reads 0x14 in it against 0x4 in 2.0 and 2.1.
+The view report of each configuration fails when the abstract's SIZE differs from the die of that configuration's own routed database, and it records both, so a set of views can be matched to its configuration by its report. Releases 1.0 and 1.1 share the file names and the size, and their views are told apart by their folders alone. Releases 2.0 and 2.1 share folder, names and size, and are told apart by the tag they were built from and by the spare cells in the netlist. Releases 2.2 and 2.3 have the size of 2.1 and views of their own names, and INFO reads 0x14 in them against 0x4 in 2.0 and 2.1.
 
 Placement and power
 -------------------

@@ -316,3 +316,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 12,534 (218.8 of it spare)
      - 82,795 and 1,694 spare
+   * - :doc:`eco3`
+     - f2321f2
+     - ECO 3 in metal only on release 2.2's final database, 16 spares taken, whole sign-off with --record
+     - +39.3
+     - 0
+     - +13.8 (FF)
+     - 37 changed nets routed alone on M2 to M4
+     - 0
+     - 12,534 (218.8 of it spare)
+     - 82,795 and 1,694 spare

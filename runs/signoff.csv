@@ -63,3 +63,19 @@ ffbp_engine_four_lanes_eco2,setup_slack_ns,0.039268
 ffbp_engine_four_lanes_eco2,synth_cells,74024
 ffbp_engine_four_lanes_eco2,timed_endpoints,59516
 ffbp_engine_four_lanes_eco2,wire_length_um,503616
+ffbp_engine_four_lanes_eco3,bench_child_per_kcycle,1998
+ffbp_engine_four_lanes_eco3,bench_lanes,4
+ffbp_engine_four_lanes_eco3,cell_area_um2,12534.1
+ffbp_engine_four_lanes_eco3,child_per_lane_kcycle,499.5
+ffbp_engine_four_lanes_eco3,core_area_um2,24239.9
+ffbp_engine_four_lanes_eco3,die_area_um2,25112.1
+ffbp_engine_four_lanes_eco3,excepted_endpoints,596
+ffbp_engine_four_lanes_eco3,exceptions,12
+ffbp_engine_four_lanes_eco3,hold_slack_ns,0.013775
+ffbp_engine_four_lanes_eco3,max_delays_ns,11
+ffbp_engine_four_lanes_eco3,period_ns,1
+ffbp_engine_four_lanes_eco3,power_mw,112.928
+ffbp_engine_four_lanes_eco3,setup_slack_ns,0.03933
+ffbp_engine_four_lanes_eco3,synth_cells,74591
+ffbp_engine_four_lanes_eco3,timed_endpoints,59516
+ffbp_engine_four_lanes_eco3,wire_length_um,503855

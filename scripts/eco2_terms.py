@@ -190,6 +190,56 @@ class Netlist:
         return memo[net]
 
 
+def find_terms(netlist, table, def_path, reach=REACH_UM):
+    """The net on M4 or below that computes each term of the table, and the lines that record the choice."""
+    generator = random.Random(1)
+    mask = (1 << PATTERNS) - 1
+    registers = sorted({register for _, names, _ in table for register in names})
+    states = {register: generator.getrandbits(PATTERNS) for register in registers}
+    values = netlist.simulate(states)
+
+    # candidates by signature, then proved over their whole cone
+    found = {}
+    candidates = {}
+    for name, names, function in table:
+        signature = function(*(states[register] for register in names)) & mask
+        for net, value in values.items():
+            if value == signature:
+                candidates.setdefault(name, []).append((net, False))
+            elif value == ~signature & mask:
+                candidates.setdefault(name, []).append((net, True))
+    layers = net_layers(def_path, [net for nets in candidates.values() for net, _ in nets])
+    locations = read_def_locations(def_path)
+    lines = []
+    for name, names, function in table:
+        points = [locations[netlist.register(register)][:2] for register in names]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        usable = []
+        for net, inverted in candidates.get(name, []):
+            support = netlist.support(net)
+            if not support <= set(names):
+                continue
+            driver = locations[netlist.driver[net][0]]
+            distance = abs(driver[0] - x) + abs(driver[1] - y)
+            if distance > reach:
+                lines.append(f"# {name}: {'~' if inverted else ''}{net} driven {distance:.1f} um from its registers")
+                continue
+            for bits in itertools.product((0, 1), repeat=len(names)):
+                expected = function(*bits) & 1
+                if netlist.evaluate(net, dict(zip(names, bits))) != expected ^ inverted:
+                    break
+            else:
+                usable.append((layers.get(net, 0) > TOP_LAYER, len(netlist.loads.get(net, [])), net, inverted))
+        for high, loads, net, inverted in sorted(usable):
+            state = "above M4" if high else "kept"
+            lines.append(f"# {name}: {'~' if inverted else ''}{net} loads {loads} top M{layers.get(net, 0)} {state}")
+        low = [entry for entry in sorted(usable) if not entry[0]]
+        if low:
+            found[name] = low[0]
+    return found, lines
+
+
 # terms over register states: name, registers, function, and the terms that stand in where no net has it
 def terms():
     table = []
@@ -257,52 +307,7 @@ def main():
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, read_functions(args.lib))
-    generator = random.Random(1)
-    mask = (1 << PATTERNS) - 1
-    table = terms()
-    registers = sorted({register for _, names, _, _ in table for register in names})
-    states = {register: generator.getrandbits(PATTERNS) for register in registers}
-    values = netlist.simulate(states)
-
-    # candidates by signature, then proved over their whole cone
-    found = {}
-    candidates = {}
-    for name, names, function, _ in table:
-        signature = function(*(states[register] for register in names)) & mask
-        for net, value in values.items():
-            if value == signature:
-                candidates.setdefault(name, []).append((net, False))
-            elif value == ~signature & mask:
-                candidates.setdefault(name, []).append((net, True))
-    layers = net_layers(args.def_path, [net for nets in candidates.values() for net, _ in nets])
-    locations = read_def_locations(args.def_path)
-    lines = []
-    for name, names, function, _ in table:
-        points = [locations[netlist.register(register)][:2] for register in names]
-        x = sum(point[0] for point in points) / len(points)
-        y = sum(point[1] for point in points) / len(points)
-        usable = []
-        for net, inverted in candidates.get(name, []):
-            support = netlist.support(net)
-            if not support <= set(names):
-                continue
-            driver = locations[netlist.driver[net][0]]
-            distance = abs(driver[0] - x) + abs(driver[1] - y)
-            if distance > REACH_UM:
-                lines.append(f"# {name}: {'~' if inverted else ''}{net} driven {distance:.1f} um from its registers")
-                continue
-            for bits in itertools.product((0, 1), repeat=len(names)):
-                expected = function(*bits) & 1
-                if netlist.evaluate(net, dict(zip(names, bits))) != expected ^ inverted:
-                    break
-            else:
-                usable.append((layers.get(net, 0) > TOP_LAYER, len(netlist.loads.get(net, [])), net, inverted))
-        for high, loads, net, inverted in sorted(usable):
-            state = "above M4" if high else "kept"
-            lines.append(f"# {name}: {'~' if inverted else ''}{net} loads {loads} top M{layers.get(net, 0)} {state}")
-        low = [entry for entry in sorted(usable) if not entry[0]]
-        if low:
-            found[name] = low[0]
+    found, lines = find_terms(netlist, [(name, names, function) for name, names, function, _ in terms()], args.def_path)
 
     # each room from its own net, else from the two count bits
     inputs = []

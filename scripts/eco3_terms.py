@@ -2,12 +2,9 @@
 """Finds the nets of release 2.2's final netlist that ECO 3 reads and the register inputs that it takes over, and writes the change."""
 
 import argparse
-import itertools
-import random
 import sys
 
-from eco2_terms import PATTERNS, TOP_LAYER, Netlist, net_layers, read_functions
-from eco_patch import read_def_locations
+from eco2_terms import TOP_LAYER, Netlist, find_terms, net_layers, read_functions
 
 # group_push reaches M6 on its way to the loader, and its only copy on M4 or below is an inverter 38 um off,
 # so a term may be driven as far from its registers as a net may run without a buffer
@@ -72,58 +69,17 @@ def main():
     args = parser.parse_args()
 
     netlist = Netlist(args.netlist, read_functions(args.lib))
-    locations = read_def_locations(args.def_path)
-    generator = random.Random(1)
-    mask = (1 << PATTERNS) - 1
-    registers = sorted({register for _, names, _ in TERMS for register in names})
-    states = {register: generator.getrandbits(PATTERNS) for register in registers}
-    values = netlist.simulate(states)
+    found, lines = find_terms(netlist, TERMS, args.def_path, REACH_UM)
+    missing = [name for name, _, _ in TERMS if name not in found]
+    if missing:
+        sys.exit(f"no net on M4 or below computes {missing}")
 
     # the next-value nets of the taken registers
     taken = {}
     for name, register in TAKEN.items():
         instance = netlist.register(register)
         taken[name] = (instance, netlist.instances[instance][1]["D"])
-
-    # candidates by signature, then proved over their whole cone
-    candidates = {}
-    for name, names, function in TERMS:
-        signature = function(*(states[register] for register in names)) & mask
-        for net, value in values.items():
-            if value == signature:
-                candidates.setdefault(name, []).append((net, False))
-            elif value == ~signature & mask:
-                candidates.setdefault(name, []).append((net, True))
-    wanted = [net for nets in candidates.values() for net, _ in nets] + [net for _, net in taken.values()]
-    layers = net_layers(args.def_path, wanted)
-
-    lines = []
-    found = {}
-    for name, names, function in TERMS:
-        points = [locations[netlist.register(register)][:2] for register in names]
-        x = sum(point[0] for point in points) / len(points)
-        y = sum(point[1] for point in points) / len(points)
-        usable = []
-        for net, inverted in candidates.get(name, []):
-            if not netlist.support(net) <= set(names):
-                continue
-            driver = locations[netlist.driver[net][0]]
-            distance = abs(driver[0] - x) + abs(driver[1] - y)
-            if distance > REACH_UM:
-                lines.append(f"# {name}: {'~' if inverted else ''}{net} driven {distance:.1f} um from its registers")
-                continue
-            for bits in itertools.product((0, 1), repeat=len(names)):
-                if netlist.evaluate(net, dict(zip(names, bits))) != (function(*bits) & 1) ^ inverted:
-                    break
-            else:
-                usable.append((layers.get(net, 0) > TOP_LAYER, len(netlist.loads.get(net, [])), net, inverted))
-        for high, loads, net, inverted in sorted(usable):
-            state = "above M4" if high else "kept"
-            lines.append(f"# {name}: {'~' if inverted else ''}{net} loads {loads} top M{layers.get(net, 0)} {state}")
-        low = [entry for entry in sorted(usable) if not entry[0]]
-        if not low:
-            sys.exit(f"no net on M4 or below computes {name}")
-        found[name] = low[0]
+    layers = net_layers(args.def_path, [net for _, net in taken.values()])
 
     # the taken registers' next-value nets gain the change as their load, so they are routed again too
     for name, (instance, net) in taken.items():

@@ -27,7 +27,7 @@ A reading of the RTL for other ready and admission terms computed from a count t
 The change as mapped
 --------------------
 
-Each mend gates the next value of existing registers: ``dsc_ready`` with ``group_push``, the four stall count bits with the two queue count bits, and ``enable_previous`` with the pin register, the sequencer's reset leaf, the synchronized ENABLE and itself. ``scripts/eco3_terms.py`` found the seven terms on nets of release 2.2's final netlist on M4 or below, and the six next-value nets, all on M3 or M4 (``eco/eco3/boundary.txt``). ``group_push`` reaches M6 on its way to the loader, and its one copy on M4 or below is the loader's inverter 38 um away, which the script takes with a reach of 40 um. The next value of ``stall`` reaches M5, so the RTL keeps ``stall`` as it was and gates only the count: the stall fires when the count has held for 15 cycles and the cycle is a stall cycle, and no beat is accepted while the count runs, so the beat at the pin stays held by the order to the end.
+Each mend gates the next value of existing registers: ``dsc_ready`` with ``group_push``, the four stall count bits with the two queue count bits, and ``enable_previous`` with the pin register, the sequencer's reset leaf, the synchronized ENABLE and itself. ``scripts/eco3_terms.py`` found the seven terms on nets of release 2.2's final netlist on M4 or below, and the six next-value nets, all on M3 or M4 (``eco/eco3/boundary.txt``). ``group_push`` reaches M6 on its way to the loader, and its one copy on M4 or below is the loader's inverter 38 um away, which the script takes with a reach of 40 um. The next value of ``stall`` reaches M5, which the script refused on the first try (``the next value of u_loader.stall$_DFF_P_ reaches M5``), so the RTL keeps ``stall`` as it was and gates only the count: the stall fires when the count has held for 15 cycles and the cycle is a stall cycle, and no beat is accepted while the count runs, so the beat at the pin stays held by the order to the end.
 
 Synthesis mapped the change onto 15 gates (seven INVx1, five NAND2x1, one NOR2x1, two OAI21x1), and ``scripts/eco2_map.py --at-register`` placed them and added one BUFx4f:
 
@@ -182,6 +182,6 @@ Sign-off
      - 28 of 30 / 20 of 20
      - 28 of 30 / 20 of 20
 
-The power figure moved because the workload's activity comes from the patched bench, whose final BEAMS_DONE compare now waits 36 cycles after DONE. The default draw of mutants took none in the mended logic and left the same two survivors as releases 2.1 and 2.2 (the negative saturation in ``offset_product`` and the lane's beam-number limit). The planted faults stand in for drawn mutants of the three mends.
+The power figure moved because the workload's activity comes from the patched bench, whose final BEAMS_DONE compare now waits 36 cycles after DONE. The default draw of mutants took none in the mended logic and left the same two survivors as releases 2.1 and 2.2 (the negative saturation in ``offset_product`` and the lane's beam-number limit). A second draw (``signoff run ... --only mutants --seed 2 -j 4``, 17 minutes beside the release run) caught 30 of 30 (one more proved equivalent) and 19 of 20, with the packer's survivor 109 of ECO 2's second draw, which cannot change a pin (runs/eco2.rst). One of its mutants inverted ``group_push`` in the loader's group count and was caught by the workload; none fell in the gating that ECO 3 added, and the planted faults stand in for drawn mutants of the three mends.
 
 In CI, on commit f2321f2 with an empty HOME, ``.ci/run`` passed 33 steps with none failed in 2,007 s. ECO 3's function checks with coverage and mutants took 1,295 s of that, so CI misses its aim of 20 minutes, as the README says.

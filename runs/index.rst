@@ -326,3 +326,13 @@ Every run of the flow that decided something is listed here, failed ones too. Fi
      - 0
      - 12,534 (218.8 of it spare)
      - 82,795 and 1,694 spare
+   * - :doc:`release-2.3`
+     - 671c789
+     - clean clone beside the checkout, make signoff-eco3 --release: the derivative, ECO 2 and ECO 3 rebuilt with the final DEFs of the working build, ECO 3 signed off with the record and lock checks, own checks and spare report passed
+     - +39.3
+     - 0
+     - +13.8 (FF)
+     - 37 changed nets routed alone on M2 to M4
+     - 0
+     - 12,534 (218.8 of it spare)
+     - 82,795 and 1,694 spare

@@ -149,7 +149,7 @@ The four-state reset check ran on ECO 3's sources, in which ``enable_previous`` 
 Sign-off
 --------
 
-``signoff run signoff/ffbp_engine_four_lanes_eco3.toml --record -j 8`` on the sources of commit f2321f2 took 63 minutes, with CI beside it for 34 of them, and wrote ECO 3's 16 rows of runs/signoff.csv: ``SIGNOFF PASS ffbp_engine_four_lanes_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record``. Its goals held no cell added, removed, resized or moved, 37 nets rerouted (at most 42), the die area (25,112 um^2, at most 25,113 um^2) and 499.5 child samples per lane per 1000 cycles (at least 490), its frozen check found every kept item and layer unchanged, and each of the three planted faults failed the bench. The earlier runs with only the logic, layout, timing and goals groups, on the first and third layouts, are described above; the third passed every check but the bench figures that such a run does not measure.
+``signoff run signoff/ffbp_engine_four_lanes_eco3.toml --record -j 8`` on the sources of commit f2321f2 took 63 minutes, with CI beside it for 34 of them, and wrote ECO 3's 16 rows of runs/signoff.csv: ``SIGNOFF PASS ffbp_engine_four_lanes_eco3: 30 passed; not applicable: antenna, rebuilt, levels, record``. Its goals held no cell added, removed, resized or moved, 37 nets rerouted (at most 42), the die area (25,112 um^2, at most 25,113 um^2) and 499.5 child samples per lane per 1000 cycles (at least 490), its frozen check found every kept item and layer unchanged, and each of the three planted faults failed the bench. The earlier runs with only the logic, layout, timing and goals groups, on the second and third mappings' layouts, are described above; the third passed every check but the bench figures that such a run does not measure.
 
 .. list-table:: Release 2.2 against ECO 3, sign-off
    :header-rows: 1

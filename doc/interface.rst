@@ -3,7 +3,7 @@ Interface of the merge engine
 
 ``ffbp_engine`` is seen from outside through four transfer ports, two clocks with their resets, and the scan ports. Everything on this page is observable at the pins and is what the testbench checks. The arithmetic behind the child samples is defined in :doc:`spec`.
 
-The page holds for releases 1.0 and 1.1 and for the four-lane derivative, which is release 1.1 built with four lanes (:doc:`spec`, Derivative: four lanes). Its ports, registers and transfer rules are release 1.1's, and only INFO.LANES reads differently. Release 2.2, the derivative after ECO 2, adds STATUS.CHILD_HELD and INFO.REVISION and changes nothing else. Note that a group is LANES descriptors, so the order of the parent beats of a stage follows that value (Parent port).
+The page holds for releases 1.0 and 1.1 and for the four-lane derivative, which is release 1.1 built with four lanes (:doc:`spec`, Derivative: four lanes). Its ports, registers and transfer rules are release 1.1's, and only INFO.LANES reads differently. Release 2.2, the derivative after ECO 2, adds STATUS.CHILD_HELD and INFO.REVISION and changes nothing else. Release 2.3, the configuration for the chip, is release 2.2 with ECO 3, with the same ports and registers. The STALL_ERROR row of Errors and the row for the release of ``core_rst_n`` in Resets hold from release 2.3, while releases 1.0 to 2.2 keep the behaviour that :doc:`integration` describes (Four-lane derivative). Note that a group is LANES descriptors, so the order of the parent beats of a stage follows that value (Parent port).
 
 A transfer on a valid/ready port takes place at a rising edge of ``core_clk`` at which both valid and ready are high. Once valid is high, the sender holds valid and data until the transfer. A receiver may raise or lower ready at any time. Every output of the engine comes from a register.
 
@@ -178,7 +178,7 @@ Errors
      - stage not started, no port opens
    * - a parent index at child sample 0 outside 0 to 15
      - WINDOW_ERROR
-     - none, the beam is processed
+     - the beam is processed, unless the ring cannot hold a sample that it reads (Descriptor port)
    * - a radicand below zero
      - NEGATIVE_RADICAND
      - that parent range is zero
@@ -199,7 +199,7 @@ A parent beat or a descriptor that was offered when the stage ended stays on its
 4. Write CTRL with FLUSH 0, and ENABLE 0 or 1.
 5. Wait until STATUS.FLUSHING reads 0, and only then start the sources for the new stage, because a transfer offered before that can still be taken and discarded.
 
-An ENABLE of 1 ends the flush, so a rising edge of ENABLE never meets it, and the ports open for the new stage only after the flush has closed them. FLUSH has no effect while ENABLE is 1, and a stage that ended with DONE needs no flush. STATUS bits 1 to 5, SATURATED from release 1.1 and CHILD_HELD in release 2.2 keep their values through a flush and clear at the start of the next stage. STATUS.FLUSHING follows a CTRL write within 6 ``core_clk`` and 4 ``fab_clk`` cycles of the edge that ends its data phase. The flush crosses to the core domain as one request, set by a write of FLUSH 1 and ENABLE 0, so a write that changes both bits never opens the ports for a flush that was not written.
+An ENABLE of 1 ends the flush, so a rising edge of ENABLE never meets it, and the ports open for the new stage only after the flush has closed them. FLUSH has no effect while ENABLE is 1, and a stage that ended with DONE needs no flush. STATUS bits 1 to 5, SATURATED from release 1.1 and CHILD_HELD from release 2.2 keep their values through a flush and clear at the start of the next stage. STATUS.FLUSHING follows a CTRL write within 6 ``core_clk`` and 4 ``fab_clk`` cycles of the edge that ends its data phase. The flush crosses to the core domain as one request, set by a write of FLUSH 1 and ENABLE 0, so a write that changes both bits never opens the ports for a flush that was not written.
 
 Registers
 ---------
@@ -223,7 +223,7 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - ENABLE: a rising edge starts a stage, a falling edge during its check cancels it (see Operation), and one while BUSY aborts it. FLUSH: with ENABLE 0, parent beats and descriptors are taken and discarded (see Abort)
    * - 0x004
      - STATUS
-     - 0 BUSY, 1 DONE, 2 CONFIG_ERROR, 3 WINDOW_ERROR, 4 STALL_ERROR, 5 NEGATIVE_RADICAND, 6 FLUSHING, 7 SATURATED (release 1.1), 8 WRITE_IGNORED, 9 CHILD_HELD (release 2.2)
+     - 0 BUSY, 1 DONE, 2 CONFIG_ERROR, 3 WINDOW_ERROR, 4 STALL_ERROR, 5 NEGATIVE_RADICAND, 6 FLUSHING, 7 SATURATED (release 1.1), 8 WRITE_IGNORED, 9 CHILD_HELD (from release 2.2)
      - RO, bit 8 W1C
      - 0
      - bits 0 to 7 and 9 come from the core domain. Bits 1 to 5, 7 and 9 are cleared at every rising edge of ENABLE, including one whose stage is refused, and bit 6 follows the flush. Bit 7 reads 0 in release 1.0, and bit 9 reads 0 before release 2.2
@@ -274,7 +274,7 @@ The register slave is on ``fab_clk``. Offsets are byte addresses on ``ahb_haddr`
      - 3:0 LANES, 7:4 REVISION
      - RO
      - LANES, REVISION
-     - LANES: lane count of the build, 3 in releases 1.0 and 1.1 and 4 in the four-lane derivative. REVISION: metal revision of the build, 1 in release 2.2 and 0 before. INFO reads 0x3 in releases 1.0 and 1.1, 0x4 in releases 2.0 and 2.1, and 0x14 in release 2.2
+     - LANES: lane count of the build, 3 in releases 1.0 and 1.1 and 4 in the four-lane derivative. REVISION: metal revision of the build, 1 from release 2.2 and 0 before. INFO reads 0x3 in releases 1.0 and 1.1, 0x4 in releases 2.0 and 2.1, and 0x14 in releases 2.2 and 2.3
 
 SATURATED is 1 when the rotator of any lane has saturated the I or the Q part of a contribution of the current stage (see :doc:`spec`, Arithmetic, step 6). A rotation can raise \|I\| or \|Q\| by up to a factor of sqrt(2), so a parent sample near full scale can clip. Software that chooses the scale of a stage's input can then scale it down and run the stage again. Like bits 1 to 5, SATURATED is cleared at every rising edge of ENABLE in the core domain, including one whose stage is refused, keeps its value after DONE, after an abort and through a flush, is cleared by a core reset and is kept through a register reset. It is set at least one ``core_clk`` cycle before DONE, so a read that returns DONE also returns the stage's final SATURATED. After an abort it holds what the contributions that had left the rotator set, so a saturated contribution that was still in a lane when the stage ended may or may not have set it. It is added in release 1.1, and in release 1.0 bit 7 reads 0.
 
@@ -314,7 +314,7 @@ Both resets are synchronous, active low, and registered at their pins. A reset i
      -
    * - ``fab_rst_n`` low
      - The falling ENABLE aborts a running stage, as in Abort, counted from the ``fab_clk`` edge after the one that first samples the pin low. BEAMS_DONE keeps the core's count.
-     - Every register returns to its reset value, except STATUS bits 0 to 6 (0 to 7 from release 1.1, and 9 in release 2.2), which are the core's and keep their values. Address phases at edges that sample the pin low are ignored and answered OKAY, with ``ahb_hrdata`` 0.
+     - Every register returns to its reset value, except STATUS bits 0 to 6 (0 to 7 from release 1.1, and 9 from release 2.2), which are the core's and keep their values. Address phases at edges that sample the pin low are ignored and answered OKAY, with ``ahb_hrdata`` 0.
    * - ``fab_rst_n`` released
      -
      - An address phase at the first ``fab_clk`` edge that samples the pin high is taken.

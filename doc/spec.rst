@@ -189,7 +189,7 @@ Clocks, resets and test
    * - stage registers R0 to SCALE
      - fab to core
      - held data, copied at the synchronized rising edge of ENABLE; writes are refused while ENABLE is 1
-   * - STATUS bits 0 to 6, bit 7 from release 1.1, and bit 9 in release 2.2
+   * - STATUS bits 0 to 6, bit 7 from release 1.1, and bit 9 from release 2.2
      - core to fab
      - two-flop synchronizer on each level
    * - BEAMS_DONE
